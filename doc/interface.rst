@@ -148,13 +148,10 @@ The predicted data length *Np* is 14 + 4\ *T* plus the IPv4 total length
 messageLength (bytes *P* + 2 and *P* + 3) for L2, raised to 60 when it is
 smaller. The predicted FCS occupies bytes *Np* to *Np* + 3.
 
-A candidate is changed when, in addition, the frame's enable is set, the
-rewrite word is not an EOP word, and *Np* is at least 32 times (rewrite
-word + 1). Every other frame is unchanged. The frame's enable is the CONTROL
-register's CORR_EN bit as it stands for the frame's SOP word, and it is kept
-for the whole frame. A write of CORR_EN takes effect for SOP words presented
-after the write ended. For an SOP word presented while the write is in
-progress the order is free.
+A candidate is changed when, in addition, the CONTROL register's CORR_EN bit
+is set when the rewrite word is processed, the rewrite word is not an EOP
+word, and *Np* is at least 32 times (rewrite word + 1). Every other frame is
+unchanged.
 
 4.2 Residence time
 ------------------
@@ -168,8 +165,8 @@ The residence time *R* of the frame is
 computed modulo 2^64, where ts is the frame's ``in_ts``, *c* its channel,
 LATENCY_NS the register of that name and MAPPER[*c*] the channel's mapper
 constant. LATENCY_NS and MAPPER[*c*] are read as unsigned 32-bit numbers.
-For a frame in flight while LATENCY_NS is written the order is free, so
-software changes it only between event frames.
+For a frame in flight while LATENCY_NS or CORR_EN is written the order is
+free, so software changes them only between event frames.
 
 4.3 Changes to a changed frame
 ------------------------------
