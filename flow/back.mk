@@ -25,7 +25,7 @@ cts: place
 	    -o $(BACK_DIR)/9_cts.odb -- $(BACK_OPENROAD) flow/scripts/cts.tcl
 
 cts_repair: cts
-	$(STAGE) cts_repair $(BACK_DIR) $(BACK_COMMON) -i constraints/scan_shift.sdc \
+	$(STAGE) cts_repair $(BACK_DIR) $(BACK_COMMON) $(BACK_CLOCK) -i constraints/scan_shift.sdc \
 	    -i flow/scripts/post_cts.tcl -i flow/scripts/shift_hold.tcl -i $(BACK_DIR)/9_cts.odb \
 	    -o $(BACK_DIR)/10_cts_repair.odb -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-cts_repair
 

@@ -46,11 +46,29 @@ foreach corner $back_corners {
 }
 
 # ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+# The platform's list, which keeps the weak xp and x1p cells out, with the
+# scan flops and clock gates, which only the front end places, and DFFHQx4,
+# which has no scan twin. The HB delay cells in it serve hold repair, which
+# frees them for its own run (see repair_hold).
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+proc repair_hold {args} {
+    global dont_use_cells
+    unset_dont_use {HB*xp67_ASAP7*}
+    repair_timing -hold {*}$args
+    set_dont_use $dont_use_cells
+}
+
+# ------------------------------------------------------------------------------
 # Database
 # ------------------------------------------------------------------------------
+# The cell list binds once a design is linked.
 proc load_stage {name} {
-    global back_dir
+    global back_dir dont_use_cells
     read_db $back_dir/$name.odb
+    set_dont_use $dont_use_cells
 }
 
 proc save_stage {name} {

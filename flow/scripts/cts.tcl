@@ -5,6 +5,7 @@ source flow/scripts/back_setup.tcl
 source flow/scripts/clock_nets.tcl
 
 read_db [expr {[info exists ::env(BACK_PLACED)] ? $::env(BACK_PLACED) : "build/front/8_place.odb"}]
+set_dont_use $dont_use_cells
 set ::clock_tree_built 0
 read_mode func
 set_back_rc
@@ -69,15 +70,17 @@ clock_tree_synthesis \
 # Registers on trunk nets
 # ------------------------------------------------------------------------------
 # The tree builder leaves an odd flop on a trunk net, a level or two above
-# its neighbours. Each one moves to the nearest leaf net below that net.
-set strays 0
+# its neighbours. Each one gets a sink buffer of its own beside it, which puts
+# it one buffer below that net like the flops under the net's leaf buffers.
+# Moved to the nearest leaf net instead, one such flop ended a long leaf wire
+# at 81 ps.
+set strays {}
 dict for {name class} [clock_net_classes] {
     if {$class ne "leaf"} {
         continue
     }
     set net [$block findNet $name]
-    set below {}
-    set queue {}
+    set buffered 0
     set registers {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -85,45 +88,24 @@ dict for {name class} [clock_net_classes] {
         }
         set master [[$iterm getInst] getMaster]
         if {[tree_cell $master] && [llength [output_nets [$iterm getInst]]]} {
-            lappend queue {*}[output_nets [$iterm getInst]]
+            set buffered 1
         } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]} {
             lappend registers $iterm
         }
     }
-    if {![llength $queue] || ![llength $registers]} {
+    if {!$buffered} {
         continue
-    }
-    while {[llength $queue]} {
-        set queue [lassign $queue next]
-        set buffered 0
-        foreach iterm [$next getITerms] {
-            if {[$iterm isInputSignal] && [tree_cell [[$iterm getInst] getMaster]] &&
-                [llength [output_nets [$iterm getInst]]]} {
-                lappend queue {*}[output_nets [$iterm getInst]]
-                set buffered 1
-            }
-        }
-        if {!$buffered} {
-            lappend below $next
-        }
     }
     foreach iterm $registers {
         lassign [$iterm getAvgXY] found x y
-        set nearest ""
-        foreach leaf $below {
-            lassign [[$leaf getFirstOutput] getAvgXY] found leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$nearest eq "" || $distance < $nearest_distance} {
-                set nearest $leaf
-                set nearest_distance $distance
-            }
-        }
-        $iterm disconnect
-        $iterm connect $nearest
-        incr strays
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        insert_buffer -net $name -load_pins [list $pin] -buffer_cell BUFx12_ASAP7_75t_L \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clkbuf_stray -net_name clknet_stray
+        lappend strays $pin
     }
 }
-puts "cts: $strays registers moved from trunk nets to leaf nets"
+puts "cts: [llength $strays] registers on trunk nets buffered: $strays"
 
 # ------------------------------------------------------------------------------
 # Crowded trunk nets

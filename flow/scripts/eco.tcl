@@ -27,55 +27,38 @@ set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slews [sta::max_slew_violation_count]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slews]
 
-# Input ports that reach logic without a buffer (the reset pins and apb_psel
-# drive their synchronizers directly). Each gets one beside its pin, so that
-# the block presents one cell's load to the chip.
-set unbuffered {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] eq "CLOCK"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![tree_cell [[$iterm getInst] getMaster]]} {
-            lappend unbuffered $bterm
-            break
-        }
-    }
-}
-puts "eco: [llength $unbuffered] input ports without a buffer"
-
 # ------------------------------------------------------------------------------
 # Repair round
 # ------------------------------------------------------------------------------
 # Only new, resized and moved cells change. Their nets lose their wires, the
 # global router routes them again, and the detailed router fills them in
 # around the wires that stay.
-if {$setup < 0 || $hold < 0 || $slews > 0 || [llength $unbuffered]} {
+if {$setup < 0 || $hold < 0 || $slews > 0} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
     global_route -start_incremental
-    foreach bterm $unbuffered {
-        set port [$bterm getName]
-        set net [$bterm getNet]
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            }
-        }
-        lassign [$bterm getFirstPinLocation] found x y
-        insert_buffer -net [$net getName] -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name input_[string map {[ _ ] _} $port] -net_name [string map {[ _ ] _} $port]_buffered
-    }
     repair_design -slew_margin 5 -cap_margin 5
     repair_timing -setup -setup_margin 2 -skip_last_gasp
-    repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+    repair_hold -hold_margin 4 -max_buffer_percent 5
+
+    # Cells that kept their master and place are locked while the new and
+    # resized ones are legalized, so that no routed neighbour moves.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+            [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus FIRM
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 
     set touched {}
     foreach inst [$block getInsts] {

@@ -36,8 +36,11 @@ repair_design -slew_margin 10 -cap_margin 10
 route_incremental $back_dir/11_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 
+# Hold keeps 15 ps in hand. The leaf guides later hold the leaf nets to M2 to
+# M5, and on the first routed run of this flow the fast corner's hold lost
+# 19 ps between this estimate and extraction.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_hold -hold_margin 15 -max_buffer_percent 20
 route_incremental $back_dir/11_grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 

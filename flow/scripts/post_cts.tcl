@@ -2,6 +2,7 @@
 # post_cts.tcl  Timing repair on the built tree, functional mode
 # ==============================================================================
 source flow/scripts/back_setup.tcl
+source flow/scripts/clock_nets.tcl
 load_stage 9_cts
 
 # The port budgets now count from the tree's mean arrival at the port
@@ -13,6 +14,42 @@ estimate_parasitics -placement
 report_stage 10_before func
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Each input that reaches logic without a buffer gets one beside its pin, so
+# that the block presents one cell's load to the chip. Most data inputs fan
+# out to several flops, and the reset pins and apb_psel drive their
+# synchronizers directly. The buffers are dont_touch,
+# since timing repair would otherwise take them out again.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] eq "CLOCK"} {
+        continue
+    }
+    set loads {}
+    set buffered 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {![tree_cell [[$iterm getInst] getMaster]]} {
+                set buffered 0
+            }
+        }
+    }
+    if {$buffered} {
+        continue
+    }
+    set port [string map {[ _ ] _} [$bterm getName]]
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name input_$port -net_name ${port}_buffered
+    set_dont_touch [get_cells input_$port]
+    puts "post_cts: port [$bterm getName] buffered"
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # Both corners are repaired in one session, the macros' typical view loaded at
@@ -20,7 +57,7 @@ report_stage 10_before func
 # global route and extraction eat into.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_hold -hold_margin 10 -max_buffer_percent 20
 
 detailed_placement
 check_placement -verbose

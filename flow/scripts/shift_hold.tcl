@@ -16,7 +16,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_stage 10_before scan_shift
 
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 
