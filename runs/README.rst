@@ -25,6 +25,7 @@ No.  Run                         Stage        WNS      TNS       Hold    Overflo
 5    first detailed route        sign-off     +7.4     0         +3.5    0         0      6,325        1e5b925
 6    denser grid, leaf guides    route        +5.2     0         +5.0    0         n/a    n/a          a6036c6
 7    denser grid, run-5 routing  sign-off     +3.0     0         -3.6    0         0      6,342        04da71a
+8    committed back end, ECO     sign-off     +2.9     0         +3.5    0         0      6,443        2ee01cb
 ===  ==========================  ===========  =======  ========  ======  ========  =====  ===========  =========
 
 2 Records
@@ -128,3 +129,51 @@ clocks, equivalence, RTL match, gate simulation, record among them) and
 ended in SIGNOFF FAIL on ``slack`` and on the ``ir`` row of the open items,
 which the passing drop made stale and which was then removed. Setup slack
 was +3.0 ps at SS and power 80.5 mW on the workload.
+
+Run 8 was the first route of the committed back end (flow at commit
+2ee01cb, RTL of commit c2a96fc), through the ECO stage, GDS and views. The
+first route of the same scripts earlier in the day had shown two faults.
+The cell list was lost whenever a stage read its database, so repair used
+HB1xp67 as a wire buffer (107 ps of slew, setup -47 ps after the ECO), and
+the ECO repaired hold on 98 endpoints because fast-corner hold fell 19 ps
+between the global-route estimate and extraction. The list is now bound at
+every stage, the delay cells are freed only for hold repair, global route
+keeps 15 ps of hold in hand, every input port gets a buffer before global
+route, and the ECO legalizes its cells with the others locked.
+
+Run 8 routed with no router violation. Hold at FF still fell from +13.2 ps
+(global route) to -7.0 ps (extracted), and the ECO inserted 44 hold
+buffers and 35 slew buffers, rerouted 160 nets and ended with no
+violation. The whole sign-off run gave SIGNOFF FAIL with 26 checks passed,
+slack among them, and these lines:
+
+::
+
+  FAIL  slack        36 of 37 items passed
+          fail pending/*: nothing fails under the pending row grodno_tc:slack: remove the row
+  FAIL  clocks       14 of 16 items passed
+          fail slew/func/TT: 70.485 ps (at most 50), u_context.s3_error$_DFF_P_/CLK; 8 of 5426 pins over
+  OPEN  electrical   11 of 13 items passed
+          fail slew/func/SS: 20 pins over; worst u_crc_regen.u_clock_gate.u_icg/SE 0.0921 ns (at most 0.075)
+
+The slack row was then removed. Most of the 20 slew misses lie on the
+scan_en net, which functional repair leaves alone because case analysis
+holds scan_en there. The shift-mode session now repairs that net as well,
+which has not been routed yet. Run 8's figures are setup +2.9 ps (SS),
+hold +3.5 ps (FF), 80.4 mW on the workload, 273 mm of wire and 6,443 um2
+of cells. The team's clock report at SS found 115 clock wire pieces off
+their layers (550 of 4,082 um of trunk wire on M2 to M5) and a worst
+clock transition of 75.3 ps, with register arrivals spread over 96 ps.
+
+The following table compares run 8 with run 7.
+
+==================================  ==========  ==========
+Figure                              Run 7       Run 8
+==================================  ==========  ==========
+Setup at SS (ps)                    +3.0        +2.9
+Hold at FF (ps)                     -3.6        +3.5
+Pins over 75 ps at SS               134         20
+Unbuffered ports                    3           0
+Clock slew at TT (ps)               not read    70.5
+==================================  ==========  ==========
+

@@ -16,6 +16,10 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_stage 10_before scan_shift
 
+# The scan_en net reaches every scan flop and clock gate. The functional
+# session holds it constant by case analysis and leaves its slews alone, so
+# they are repaired here, where it is free.
+repair_design -slew_margin 10 -cap_margin 10
 repair_hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose

@@ -12,48 +12,47 @@ set-up.
 
 ![Routed layout, M4 to M7 and the outline](runs/grodno_tc_layout.png)
 
-**Status: not signed off.** Two routed databases have been through the
-sign-off command. Run 5 (the first route) passed 26 checks, slack, DRC,
-LVS, equivalence and gate simulation among them, and failed `ir` and
-`electrical`. Run 7 (the denser power grid, routed without the ECO stage)
-passed 26 checks, the static drop at 1.24% among them, and failed hold at
-FF by 3.6 ps and the transition limit (its verdict was SIGNOFF FAIL on
-`slack` and on a stale `ir` row, which has since been removed; with the
-present open items it would stand as SIGNOFF OPEN, not rerun). The open items are listed below and in `signoff/pending`.
-The committed back end has moved on from both runs (clock leaves routed
-below M6 by a second global route, stronger clock gates, port buffers in
-the ECO stage) and has not yet been routed. The table below gives each
-target with the latest measured figure and the run that made it. Runs are
-described in `runs/README.rst`.
+**Status: not signed off.** Run 8, the first route of the committed back
+end (flow at commit 2ee01cb, RTL of commit c2a96fc), went through the ECO
+stage, GDS and the whole sign-off command. It passed 26 checks, setup
+(+2.9 ps at SS), hold (+3.5 ps at FF), static drop, DRC, LVS, equivalence
+and gate simulation among them, and failed `clocks` (clock slew at TT
+70.5 ps against 50 ps on 8 pins) and the open `electrical` item (20 pins
+over 75 ps, mostly the scan_en net). Its verdict was SIGNOFF FAIL, because
+the `slack` row of the open items had become stale; that row has since been
+removed. The shift-mode repair of the scan_en net was added after run 8 and
+has not been routed. The open items are listed below and in
+`signoff/pending`. The table below gives each target with the latest
+measured figure and the run that made it. Runs are described in
+`runs/README.rst`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS/TT/FF, long-life derates | 0 ps or more | +7.4 ps (run 5), +3.0 ps (run 7), func at SS | runs 5 and 7, sign-off |
-| Hold, every mode and corner | 0 ps or more | +3.5 ps (FF) in run 5; -3.6 ps (FF, 6 endpoints) in run 7 before ECO | runs 5 and 7, sign-off (run 7 fails) |
-| Throughput | 272 Gb/s | 272.05 Gb/s | run 5, sign-off bench |
-| Input-to-output latency | at most 12 cycles, fixed | 11 cycles in every run | run 5, sign-off bench |
-| Max transition, data and clock | 75 ps and 50 ps | 72 pins over 75 ps at SS (run 5); 134 (run 7, before ECO) | runs 5 and 7, sign-off (fails) |
-| Clock slew at registers (TT) | 50 ps | 46.2 ps | run 5, sign-off |
-| SLVT share | at most 35% of cells | 5.1% | run 5, target check |
+| Setup, every mode, SS/TT/FF, long-life derates | 0 ps or more | +2.9 ps, func at SS | run 8, sign-off |
+| Hold, every mode and corner | 0 ps or more | +3.5 ps (FF) | run 8, sign-off |
+| Throughput | 272 Gb/s | 272.05 Gb/s | run 8, sign-off bench |
+| Input-to-output latency | at most 12 cycles, fixed | 11 cycles in every run | run 8, sign-off bench |
+| Max transition, data and clock | 75 ps and 50 ps | 20 pins over 75 ps at SS (worst 92.1 ps, scan_en net); worst clock 75.3 ps at SS | run 8, sign-off and clock report (fails) |
+| Clock slew at registers (TT) | 50 ps | 70.5 ps, 8 of 5,426 pins over | run 8, sign-off (fails) |
+| SLVT share | at most 35% of cells | 5.4% | run 8, ECO stage report |
 | Starting utilization | 46% | 45.6% | run 2, target check |
 | Scan chains | 16, within 5% | 16 of 339 to 340 flops | run 2, target check |
-| Static IR drop per rail | 2% at 2.5 mW a macro | VDD 1.24%, VSS 1.00% | run 7, sign-off |
-| Clock trunk on M6/M7 only, leaves on M2 to M5 | no wire off its layers | 84 pieces off their layers (3,212 of 3,606 um of trunk on M6/M7) | run 5, clock report (fails) |
+| Static IR drop per rail | 2% at 2.5 mW a macro | pass (VDD 1.24%, VSS 1.00% in run 7) | run 8 and run 7, sign-off |
+| Clock trunk on M6/M7 only, leaves on M2 to M5 | no wire off its layers | 115 pieces off their layers (3,532 of 4,082 um of trunk on M6/M7, no leaf wire above M5) | run 8, clock report (fails) |
 | Header carry (24 to 48 bytes) | set at the first synthesis | 24 bytes, eight macros (review finding R15) | run 1 |
 | Placed worst setup slack at SS | within about 5% of the period | +39.2 ps (func, ideal clocks, at placement); +784.7 ps (scan_shift, routed) | run 2; run 5 |
 | Cells (specification: about 48,000) | 96,000 planned in the locked limits | 30,775 synthesized, 43,227 placed with taps | run 5 |
-| DRC, LVS, routing | clean | clean (0 router violations) | run 5, sign-off |
-| Coverage, mutants | 90%; 85% and 70% | 100%; 30 of 30 and 18 of 20 | run 5, sign-off |
-| Equivalence, RTL match, gate simulation | pass | pass | run 5, sign-off |
+| DRC, LVS, routing | clean | clean (0 router violations) | run 8, sign-off |
+| Coverage, mutants | 90%; 85% and 70% | 100%; 30 of 30 and 18 of 20 | run 8, sign-off |
+| Equivalence, RTL match, gate simulation | pass | pass | run 8, sign-off |
 
-Run 5 was built by the flow at commit 1e5b925 from the RTL of commit
-c2a96fc, filled and streamed without the ECO stage, and judged with the
-sign-off configuration at commit 9472983. Run 7 was placed by the flow at
-commit b9f3ad7, given the tree of commit 04da71a and the routing scripts of
-commit 1e5b925, and judged with the configuration at commit a2f427d. The placement figures (run 2)
-come from the flow at commit ad49b0f.
+Run 8 was built by the flow at commit 2ee01cb from the RTL of commit
+c2a96fc and judged with the sign-off configuration at that commit. The
+placement figures (run 2) come from the flow at commit ad49b0f. The drop
+figures are those of run 7, on the same grid and bumps; run 8's drop check
+passed, and its figures were not copied out.
 
 The RTL was frozen at commit c2a96fc (the 24-byte carry), after which only
 the testbench, the flow and the documents changed. Its freeze is also
@@ -63,9 +62,9 @@ stated in the Grodno-TC implementation plan, section 1.
 
 | Item | State |
 |---|---|
-| `electrical` | 134 pins over 75 ps at SS in run 7 (macro clock buffer inputs, trunk inputs, data pins before ECO); three ports unbuffered, which the ECO stage now buffers |
-| `slack` | hold at FF misses by 3.6 ps on 6 macro address endpoints in run 7, before ECO |
-| `clock_layers` (own) | 84 clock wire pieces off their layers, worst clock transition 109.9 ps at SS |
+| `electrical` | 20 pins over 75 ps at SS in run 8, mostly the scan_en net; every port buffered |
+| `clocks` | clock slew at TT 70.5 ps against 50 ps on 8 pins in run 8 |
+| `clock_layers` (own) | 115 clock wire pieces off their layers, worst clock transition 75.3 ps at SS (run 8) |
 | `clock_transition` (tool) | the command holds propagated clocks to 75 ps only; the own clock report checks 50 ps |
 | `corr_en_at_sop` | review finding R18: CORR_EN is read at the rewrite word, not at SOP |
 | `short_reset_tests` | no directed tests yet for review findings R16 and R17 |
