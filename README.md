@@ -39,7 +39,7 @@ measured figure and the run that made it. Runs are described in
 | SLVT share | at most 35% of cells | 5.4% | run 8, ECO stage report |
 | Starting utilization | 46% | 45.6% | run 2, target check |
 | Scan chains | 16, within 5% | 16 of 339 to 340 flops | run 2, target check |
-| Static IR drop per rail | 2% at 2.5 mW a macro | pass (VDD 1.24%, VSS 1.00% in run 7) | run 8 and run 7, sign-off |
+| Static IR drop per rail | 2% at 2.5 mW a macro | VDD 1.24%, VSS 1.00% | run 8, sign-off (ir alone) |
 | Clock trunk on M6/M7 only, leaves on M2 to M5 | no wire off its layers | 115 pieces off their layers (3,532 of 4,082 um of trunk on M6/M7, no leaf wire above M5) | run 8, clock report (fails) |
 | Header carry (24 to 48 bytes) | set at the first synthesis | 24 bytes, eight macros (review finding R15) | run 1 |
 | Placed worst setup slack at SS | within about 5% of the period | +39.2 ps (func, ideal clocks, at placement); +784.7 ps (scan_shift, routed) | run 2; run 5 |
@@ -51,8 +51,7 @@ measured figure and the run that made it. Runs are described in
 Run 8 was built by the flow at commit 2ee01cb from the RTL of commit
 c2a96fc and judged with the sign-off configuration at that commit. The
 placement figures (run 2) come from the flow at commit ad49b0f. The drop
-figures are those of run 7, on the same grid and bumps; run 8's drop check
-passed, and its figures were not copied out.
+figures come from the `ir` group run alone on run 8.
 
 The RTL was frozen at commit c2a96fc (the 24-byte carry), after which only
 the testbench, the flow and the documents changed. Its freeze is also
