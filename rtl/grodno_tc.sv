@@ -119,11 +119,14 @@ module grodno_tc
   logic [LENGTH_BITS-1:0] s5_predicted_end;
   logic [LENGTH_BITS-1:0] s5_data_length;
   logic [NS_BITS-1:0]     s5_residence_context;
+  logic                   s5_enable_context;
+  logic                   s5_frame_enable;
 
   logic                   s6_valid;
   logic [6:0]             s6_channel;
   logic                   s6_sop;
   logic [NS_BITS-1:0]     s6_residence;
+  logic                   s6_frame_enable;
 
   logic                   s7_valid;
   logic [6:0]             s7_channel;
@@ -139,6 +142,7 @@ module grodno_tc
   logic [255:0]           s7_out_data;
   logic [31:0]            s7_delta_term;
   logic [NS_BITS-1:0]     s7_residence;
+  logic                   s7_frame_enable;
 
   logic                   s8_valid;
   logic [6:0]             s8_channel;
@@ -290,6 +294,8 @@ module grodno_tc
     .s9_channel           (s9_channel),
     .s6_residence         (s6_residence),
     .s7_residence         (s7_residence),
+    .s6_frame_enable      (s6_frame_enable),
+    .s7_frame_enable      (s7_frame_enable),
     .s9_regen_state       (s9_regen_state),
     .s2_valid             (s2_valid),
     .s2_eop               (s2_eop),
@@ -307,6 +313,7 @@ module grodno_tc
     .s4_check_state       (s4_check_state),
     .s4_window_front      (s4_window_front),
     .s5_residence_context (s5_residence_context),
+    .s5_enable_context    (s5_enable_context),
     .s8_regen_context     (s8_regen_context),
     .s8_regen_forward     (s8_regen_forward)
   );
@@ -346,7 +353,7 @@ module grodno_tc
     .s4_index         (s4_index),
     .s4_second        (s4_second),
     .s4_window_front  (s4_window_front),
-    .corr_en          (corr_en),
+    .s5_frame_enable  (s5_frame_enable),
     .s4_valid         (s4_valid),
     .s4_channel       (s4_channel),
     .s4_empty         (s4_empty),
@@ -383,15 +390,20 @@ module grodno_tc
     .tod_sec              (tod_sec),
     .tod_nsec             (tod_nsec),
     .latency_ns           (latency_ns),
+    .corr_en              (corr_en),
     .s5_residence_context (s5_residence_context),
+    .s5_enable_context    (s5_enable_context),
     .mp_req               (mp_req),
     .mp_write             (mp_write),
     .mp_channel           (mp_channel),
     .mp_wdata             (mp_wdata),
     .mp_grant             (mp_grant),
     .mp_rdata             (mp_rdata),
+    .s5_frame_enable      (s5_frame_enable),
     .s6_residence         (s6_residence),
-    .s7_residence         (s7_residence)
+    .s7_residence         (s7_residence),
+    .s6_frame_enable      (s6_frame_enable),
+    .s7_frame_enable      (s7_frame_enable)
   );
 
   gtc_rewrite u_rewrite (

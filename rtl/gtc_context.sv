@@ -31,6 +31,8 @@ module gtc_context
   input  logic [6:0]          s9_channel,
   input  logic [NS_BITS-1:0]  s6_residence,
   input  logic [NS_BITS-1:0]  s7_residence,
+  input  logic                s6_frame_enable,
+  input  logic                s7_frame_enable,
   input  regen_state_t        s9_regen_state,
   output logic                s2_valid,
   output logic                s2_eop,
@@ -48,6 +50,7 @@ module gtc_context
   output logic [31:0]         s4_check_state,
   output logic [255:0]        s4_window_front,
   output logic [NS_BITS-1:0]  s5_residence_context,
+  output logic                s5_enable_context,
   output regen_state_t        s8_regen_context,
   output logic                s8_regen_forward
 );
@@ -216,9 +219,10 @@ module gtc_context
   end
 
   // ===========================================================================
-  // Group R: residence of the current frame
+  // Group R: residence and enable of the current frame
   // ===========================================================================
-  // Read in S4 and selected in S5. Written by the SOP word in S6.
+  // Read in S4 and selected in S5. Written by the SOP word in S6. The enable
+  // takes the first spare bit above the residence.
   gtc_sram_1r1w u_residence_ram (
     .clk     (gclk),
     .scan_en (scan_en),
@@ -227,7 +231,7 @@ module gtc_context
     .rd_data (residence_read),
     .wr_en   (s6_valid & s6_sop),
     .wr_addr (s6_channel),
-    .wr_data ({{(64-NS_BITS){1'b0}}, s6_residence})
+    .wr_data ({{(63-NS_BITS){1'b0}}, s6_frame_enable, s6_residence})
   );
 
   always_ff @(posedge gclk) begin
@@ -236,12 +240,16 @@ module gtc_context
   end
 
   always_comb begin
-    if (s5_hit_current)
+    if (s5_hit_current) begin
       s5_residence_context = s6_residence;
-    else if (s5_hit_writeback)
+      s5_enable_context    = s6_frame_enable;
+    end else if (s5_hit_writeback) begin
       s5_residence_context = s7_residence;
-    else
+      s5_enable_context    = s7_frame_enable;
+    end else begin
       s5_residence_context = residence_read[NS_BITS-1:0];
+      s5_enable_context    = residence_read[NS_BITS];
+    end
   end
 
   // ===========================================================================

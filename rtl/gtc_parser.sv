@@ -17,7 +17,7 @@ module gtc_parser
   input  logic [INDEX_BITS-1:0]  s4_index,
   input  logic                   s4_second,
   input  logic [255:0]           s4_window_front,
-  input  logic                   corr_en,
+  input  logic                   s5_frame_enable,
   output logic                   s4_valid,
   output logic [6:0]             s4_channel,
   output logic [4:0]             s4_empty,
@@ -177,7 +177,7 @@ module gtc_parser
   assign stated_end       = {1'b0, s5_length_field} + header_bytes;
   assign s5_predicted_end = (stated_end < 17'd60) ? 17'd60 : stated_end;
   assign second_word      = s5_kind[KIND_L2_2] | s5_kind[KIND_IPV4_0] | s5_kind[KIND_IPV4_1] | s5_kind[KIND_IPV4_2];
-  assign s5_change        = (|s5_kind) & corr_en & ~s5_eop & (~second_word | (s5_predicted_end >= 17'd64));
+  assign s5_change        = (|s5_kind) & s5_frame_enable & ~s5_eop & (~second_word | (s5_predicted_end >= 17'd64));
   assign s5_data_length   = {s5_index, 5'b0} + 17'd28 - {12'b0, s5_empty};
 
 endmodule

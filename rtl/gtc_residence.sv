@@ -21,15 +21,20 @@ module gtc_residence
   input  logic [47:0]        tod_sec,
   input  logic [31:0]        tod_nsec,
   input  logic [31:0]        latency_ns,
+  input  logic               corr_en,
   input  logic [NS_BITS-1:0] s5_residence_context,
+  input  logic               s5_enable_context,
   input  logic               mp_req,
   input  logic               mp_write,
   input  logic [6:0]         mp_channel,
   input  logic [31:0]        mp_wdata,
   output logic               mp_grant,
   output logic [31:0]        mp_rdata,
+  output logic               s5_frame_enable,
   output logic [NS_BITS-1:0] s6_residence,
-  output logic [NS_BITS-1:0] s7_residence
+  output logic [NS_BITS-1:0] s7_residence,
+  output logic               s6_frame_enable,
+  output logic               s7_frame_enable
 );
 
   // Constant parts of the negated digits and of -ts_nsec
@@ -61,6 +66,10 @@ module gtc_residence
   logic [31:0]                 s4_tod_nsec;
   logic [1:0][NS_BITS-1:0]     s5_sum;
   logic [NS_BITS-1:0]          residence;
+  logic                        s2_enable;
+  logic                        s3_enable;
+  logic                        s4_enable;
+  logic                        s5_enable;
 
   gtc_clock_gate u_clock_gate (
     .clk     (clk),
@@ -89,6 +98,21 @@ module gtc_residence
   );
 
   assign mp_rdata = mapper_word[31:0];
+
+  // ===========================================================================
+  // Frame enable
+  // ===========================================================================
+  // CORR_EN is taken in the cycle of the mapper read and kept for the frame,
+  // so a frame whose constant was read before the enable was set is never
+  // changed. Later words of the frame take it from the residence context.
+  always_ff @(posedge gclk) begin
+    s2_enable <= corr_en;
+    s3_enable <= s2_enable;
+    s4_enable <= s3_enable;
+    s5_enable <= s4_enable;
+  end
+
+  assign s5_frame_enable = s5_sop ? s5_enable : s5_enable_context;
 
   // ===========================================================================
   // Offset K = LATENCY_NS + MAPPER - ts_sec * 10^9 - ts_nsec, S1 to S3
@@ -141,8 +165,10 @@ module gtc_residence
   assign residence = prefix_sum(s5_sum[0], s5_sum[1]);
 
   always_ff @(posedge gclk) begin
-    s6_residence <= s5_sop ? residence : s5_residence_context;
-    s7_residence <= s6_residence;
+    s6_residence    <= s5_sop ? residence : s5_residence_context;
+    s7_residence    <= s6_residence;
+    s6_frame_enable <= s5_frame_enable;
+    s7_frame_enable <= s6_frame_enable;
   end
 
 endmodule
