@@ -20,6 +20,8 @@ module grodno_tc_tb;
   localparam int     APB_TIMEOUT     = 400;
   localparam int     WAIT_LIMIT      = 256;
   localparam int     APB_RESET_GRACE = 8;
+  localparam int     ENABLE_MARGIN   = 60;
+  localparam int     SHORT_RESET     = 8;
 
   typedef enum int {
     SOURCE_NONE,
@@ -1106,6 +1108,53 @@ module grodno_tc_tb;
     apb_call(write, address, value, JUDGE_IN_RESET, result);
   endtask
 
+  // A write pending while rst_n is low for less than one pclk period. The
+  // write ends normally only if it was performed before the reset, which
+  // clears LATENCY_NS but keeps a mapper constant. An error leaves no effect.
+  task automatic short_reset_write(logic [11:0] address, int delay);
+    apb_result_t result;
+    logic [31:0] held;
+    logic [31:0] value;
+    logic [31:0] want;
+    longint      fell;
+    bit          exact;
+
+    held   = model.register_value(address, exact);
+    value  = held ^ (gen.random32() | 32'h1);
+    fork
+      apb_call(1, address, value, JUDGE_NONE, result);
+      begin
+        wait (apb_psel && apb_pwrite && apb_paddr == address);
+        if (delay > 0)
+          pclk_cycles(delay);
+        core_reset(SHORT_RESET);
+        fell = cyc;
+      end
+    join
+    $display("NOTE write %h with rst_n low %0d cycles from pclk cycle %0d of the transfer: done %b pslverr %b after %0d wait cycles, ended %0d cycles after rst_n fell",
+             address, SHORT_RESET, delay, result.done, result.error, result.waits,
+             result.ended - fell);
+    if (!result.done) begin
+      fail($sformatf("APB write %h across a short rst_n did not end", address));
+      return;
+    end
+    if (result.ended <= fell)
+      fail($sformatf("bench: APB write %h ended before the short rst_n fell", address));
+    if (!result.error && register_of(address) == REG_MAPPER)
+      model.register_write(address, value);
+
+    // Value after the reset, then the register in normal use
+    wait (rst_n);
+    pclk_cycles(APB_RESET_GRACE + 1);
+    apb_call(0, address, 0, JUDGE_NONE, result);
+    want = model.register_value(address, exact);
+    if (!result.done || result.error || result.data != want)
+      fail($sformatf("APB read %h after a short rst_n: pslverr %b data %h, expected %h (written %h, held %h)",
+                     address, result.error, result.data, want, value, held));
+    register_write(address, gen.random32());
+    register_read(address);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Frame sets
   // ---------------------------------------------------------------------------
@@ -1268,6 +1317,71 @@ module grodno_tc_tb;
     end
   endfunction
 
+  // Bridge-tagged Syncs of 68 bytes (and 66), bad FCS on every third
+  function automatic words_t sync_words(int channel, int index);
+    frame_spec_t spec;
+    spec = sized_spec(KIND_L2, 1, index % 4 == 3 ? 62 : 64, 62);
+    if (index % 3 == 1)
+      spec.fcs_mode = gen.chance(50) ? FCS_BAD : FCS_INVERTED;
+    return gen.frame_words(channel, gen.build_frame(spec),
+                           gen.stamp_for(cyc + ingress_queue.size() + 40));
+  endfunction
+
+  // The early-write word, the EOP word and the next SOP of a channel in
+  // consecutive cycles
+  function automatic void sync_chain(int first, int second);
+    words_t words;
+
+    // One channel in every cycle
+    for (int index = 0; index < 6; index++)
+      ingress_queue = {ingress_queue, sync_words(first, index)};
+    add_event(first, 4, 60, 120);
+    ingress_queue = {ingress_queue, pending[first]};
+    pending[first].delete();
+
+    // A gap after the SOP word only
+    for (int index = 0; index < 6; index++) begin
+      words = sync_words(second, index);
+      ingress_queue.push_back(words.pop_front());
+      repeat (index % 3 + 1)
+        ingress_queue.push_back(gen.idle_word());
+      ingress_queue = {ingress_queue, words};
+    end
+    add_event(second, 3, 60, 120);
+    ingress_queue = {ingress_queue, pending[second]};
+    pending[second].delete();
+  endfunction
+
+  // CORR_EN changed between the SOP word and the rewrite word of event
+  // frames on every listed channel. Both words are kept ENABLE_MARGIN cycles
+  // away from the write, whose ordering against an SOP is free.
+  task automatic enable_mid_frame(int channels [$], bit at_sop);
+    words_t rest [$];
+
+    register_write(12'h004, {31'h0, at_sop});
+    clk_cycles(ENABLE_MARGIN);
+    foreach (channels[index]) begin
+      frame_spec_t spec;
+      words_t      words;
+      spec  = gen.event_spec(index == 0 ? KIND_L2 : KIND_IPV4, index == 0 ? 2 : index - 1,
+                             gen.random_range(70, 140));
+      words = gen.frame_words(channels[index], gen.build_frame(spec), gen.stamp_for(cyc + 10));
+      ingress_queue.push_back(words.pop_front());
+      rest.push_back(words);
+    end
+    wait_drained();
+
+    clk_cycles(ENABLE_MARGIN);
+    register_write(12'h004, {31'h0, !at_sop});
+    clk_cycles(ENABLE_MARGIN);
+    foreach (channels[index])
+      pending[channels[index]] = rest[index];
+    schedule(10);
+    wait_quiet();
+    foreach (channels[index])
+      register_read(counter_address(channels[index], COUNT_CORRECTED));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
@@ -1349,6 +1463,16 @@ module grodno_tc_tb;
     wait_quiet();
     foreach (mapped[index])
       read_counters(mapped[index]);
+
+    // Back-to-back EOP words of bridge-tagged Syncs
+    sync_chain(mapped[0], mapped[1]);
+    wait_quiet();
+    read_counters(mapped[0]);
+    read_counters(mapped[1]);
+
+    // CORR_EN cleared, then set, inside frames
+    enable_mid_frame(mapped, 1);
+    enable_mid_frame(mapped, 0);
   endtask
 
   task automatic test_back2back();
@@ -1531,6 +1655,12 @@ module grodno_tc_tb;
       register_read(mapper_address(mapped[index]));
     register_read(12'h004);
     register_read(12'h008);
+
+    // Short rst_n while a register write is pending
+    for (int delay = 0; delay < 4; delay++) begin
+      short_reset_write(12'h008, delay);
+      short_reset_write(mapper_address(mapped[delay]), delay);
+    end
 
     // Traffic again after the reset
     configure(mapped, gen.random32());

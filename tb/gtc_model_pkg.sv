@@ -286,6 +286,7 @@ package gtc_model_pkg;
     octets_t     out_bytes;
     logic [63:0] residence;
     bit          residence_known;
+    bit          enable;
     frame_kind_t kind;
     int          tags;
     int          rewrite_word;
@@ -305,6 +306,7 @@ package gtc_model_pkg;
       out_bytes.delete();
       residence       = '0;
       residence_known = 0;
+      enable          = 0;
       kind            = KIND_OTHER;
       tags            = 0;
       rewrite_word    = 0;
@@ -425,6 +427,7 @@ package gtc_model_pkg;
         frame.residence       = residence_of(tod_sec, tod_nsec, word.ts, latency_ns,
                                              mapper[word.channel]);
         frame.residence_known = mapper_known[word.channel];
+        frame.enable          = corr_en;
       end
 
       result.valid   = 1;
@@ -459,7 +462,7 @@ package gtc_model_pkg;
           head.push_back(in_lanes[lane]);
         ptp = ptp_offset_of(frame.kind, frame.tags);
         frame.predicted = predicted_length_of(head, frame.kind, frame.tags);
-        if (is_candidate(head, frame.kind, frame.tags) && corr_en &&
+        if (is_candidate(head, frame.kind, frame.tags) && frame.enable &&
             frame.predicted >= WORD_BYTES * (frame.rewrite_word + 1)) begin
           int base;
           base          = WORD_BYTES * frame.word_index;
