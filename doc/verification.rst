@@ -33,16 +33,27 @@ Run                 Contents                                                    
 ``frames`` (two     Non-event and malformed frames, then L2 and IPv4/UDP with 0, 1 and 2    3,753
 seeds)              tags at every length from 60 to 104 bytes with good, bad and inverted
                     FCS, then one frame for each end shift of the FCS regeneration.
-``special`` (two    Events before CORR_EN, padded and bridge-tagged frames (66, 68, 70      2,181
+``special`` (two    Events before CORR_EN, padded and bridge-tagged frames (66, 68, 70      3,828
 seeds)              and 72 bytes), frames that end short, straddling predicted FCS,
                     two-tag carries into the top 16 bits (C = −100 among them),
-                    upstream-stomped frames, frames abandoned by a new SOP.
+                    upstream-stomped frames, frames abandoned by a new SOP. Then
+                    bridge-tagged 66 and 68-byte Syncs whose early-write word, EOP
+                    word and next SOP of the channel are back-to-back (R16), and
+                    CORR_EN cleared and then set between the SOP word and the
+                    rewrite word of L2 two-tag and IPv4 frames (R18). Both words are
+                    kept 60 core cycles clear of the CONTROL write.
 ``back2back``       One channel in every cycle, then two to four channels in turn, then     1,543
                     a random mix without idle cycles.
 ``flood``           One-word frames on one and on six channels during mapper writes;        2,893
                     counter reads and a mapper write that end with the wait limit.
-``core_reset``      ``rst_n`` alone in mid-traffic and in mid-transfer, counter reads       3,615
+``core_reset``      ``rst_n`` alone in mid-traffic and in mid-transfer, counter reads       6,431
                     after reset, an access in the first ``pclk`` cycle after release.
+                    Then an 8-cycle ``rst_n`` between two ``pclk`` edges in each of
+                    the first four ``pclk`` cycles of a LATENCY_NS or mapper write
+                    (R17). Each write must end. The mapper constant then reads
+                    the written value after a normal end and the old one after an
+                    error, and LATENCY_NS reads its reset value in both cases. A
+                    write and read-back follow.
 ``apb_reset``       ``presetn`` alone in mid-traffic and during waiting accesses, an        2,425
                     access in the first cycle after release.
 ``registers``       Every register, unmapped and read-only addresses, reserved words,       4,805
@@ -52,7 +63,7 @@ seeds)              and 72 bytes), frames that end short, straddling predicted F
                     exactly.
 ==================  ======================================================================  ======
 
-The eleven runs take 1.4 s of simulation on the RTL. The workload run
+The eleven runs take 1.5 s of simulation on the RTL. The workload run
 measures 272.05 Gb/s, and every run measures a latency of 11 cycles.
 
 3 Coverage and mutants
