@@ -53,8 +53,9 @@ c2a96fc and judged with the sign-off configuration at that commit. The
 placement figures (run 2) come from the flow at commit ad49b0f. The drop
 figures come from the `ir` group run alone on run 8.
 
-The RTL was frozen at commit c2a96fc (the 24-byte carry), after which only
-the testbench, the flow and the documents changed. Its freeze is also
+The RTL was frozen at commit c2a96fc (the 24-byte carry). One change
+followed, with review finding R18 as its reason: commit a384297 samples
+CORR_EN at a frame's SOP word. Run 8 predates it. Its freeze is also
 stated in the Grodno-TC implementation plan, section 1.
 
 ## Open items
@@ -65,7 +66,7 @@ stated in the Grodno-TC implementation plan, section 1.
 | `clocks` | clock slew at TT 70.5 ps against 50 ps on 8 pins in run 8 |
 | `clock_layers` (own) | 115 clock wire pieces off their layers, worst clock transition 75.3 ps at SS (run 8) |
 | `clock_transition` (tool) | the command holds propagated clocks to 75 ps only; the own clock report checks 50 ps |
-| `corr_en_at_sop` | review finding R18: CORR_EN is read at the rewrite word, not at SOP |
+| `corr_en_at_sop` | review finding R18: the RTL of commit a384297 samples CORR_EN at SOP; not yet synthesized, routed or tested by a directed bench case |
 | `short_reset_tests` | no directed tests yet for review findings R16 and R17 |
 | `cells_planned` | the locked limits plan 96,000 cells against the specification's 48,000 |
 
