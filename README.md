@@ -66,8 +66,7 @@ stated in the Grodno-TC implementation plan, section 1.
 | `clocks` | clock slew at TT 70.5 ps against 50 ps on 8 pins in run 8 |
 | `clock_layers` (own) | 115 clock wire pieces off their layers, worst clock transition 75.3 ps at SS (run 8) |
 | `clock_transition` (tool) | the command holds propagated clocks to 75 ps only; the own clock report checks 50 ps |
-| `corr_en_at_sop` | review finding R18: the RTL of commit a384297 samples CORR_EN at SOP; not yet synthesized, routed or tested by a directed bench case |
-| `short_reset_tests` | no directed tests yet for review findings R16 and R17 |
+| `corr_en_at_sop` | review finding R18: the RTL of commit a384297 samples CORR_EN at SOP and passes its directed bench case; not yet synthesized or routed |
 | `cells_planned` | the locked limits plan 96,000 cells against the specification's 48,000 |
 
 ## Building
