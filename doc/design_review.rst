@@ -96,16 +96,17 @@ as built. They are listed in the following table.
 ====  ==========================================  ========  ==================================================  ==============================
 No.   Failing case                                Severity  Fix                                                 Covered by
 ====  ==========================================  ========  ==================================================  ==============================
-R16   Early FCS bytes of a bridge-tagged 68-byte  serious   Already handled. Loop B shifts the early bytes out  bench run ``special`` (66 and
-      Sync are pad, and a back-to-back EOP word             of the pre-advanced state in the early-write word   68 bytes); no back-to-back
-      could miss them in the regenerate state.              itself (plan, section 4.3), so the next word of     directed test yet (open)
-                                                            the channel sees them through the loop forward.
-R17   A core reset of about eight cycles falls    serious   Already handled in the bridge. The core side        bench run ``core_reset`` uses
-      between two ``pclk`` edges, and the bridge            raises its ready only after the ``pclk`` side has   long resets only; a directed
-      repeats or loses a write.                             dropped its own, so every core reset is seen on     short-reset test is open
-                                                            the ``pclk`` side before a flag is compared.
-R18   CORR_EN set between the SOP and the         serious   Open. The enable is read at the rewrite word, and   none yet (open item)
-      rewrite word of a frame applies a                     the specification leaves such a frame's outcome
-      residence made from an unloaded mapper                free. The fix is to sample the enable with the
-      constant, and the frame leaves good.                  mapper read at SOP and keep it for the frame.
+R16   Early FCS bytes of a bridge-tagged 68-byte  serious   Already handled. Loop B shifts the early bytes out  bench run ``special``: 66 and
+      Sync are pad, and a back-to-back EOP word             of the pre-advanced state in the early-write word   68-byte Syncs with early-write,
+      could miss them in the regenerate state.              itself (plan, section 4.3), so the next word of     EOP and next SOP words
+                                                            the channel sees them through the loop forward.     back-to-back
+R17   A core reset of about eight cycles falls    serious   Already handled in the bridge. The core side        bench run ``core_reset``: an
+      between two ``pclk`` edges, and the bridge            raises its ready only after the ``pclk`` side has   8-cycle ``rst_n`` in each of
+      repeats or loses a write.                             dropped its own, so every core reset is seen on     the first four ``pclk`` cycles
+                                                            the ``pclk`` side before a flag is compared.        of a write
+R18   CORR_EN set between the SOP and the         serious   The enable is sampled with the mapper read at the   bench run ``special``: CORR_EN
+      rewrite word of a frame applies a                     SOP word and kept for the frame (RTL commit         cleared, then set, between SOP
+      residence made from an unloaded mapper                a384297; Grodno-TC interface specification,         and rewrite word of L2 two-tag
+      constant, and the frame leaves good.                  section 4.1). The case's two outcomes were left     and IPv4 frames; fails on the
+                                                            free by the specification before that change.       RTL before a384297
 ====  ==========================================  ========  ==================================================  ==============================
