@@ -1,9 +1,11 @@
 # ==============================================================================
 # clock_nets.tcl  Trunk and leaf nets of the clock trees
 # ==============================================================================
-# A leaf net drives at least one flop, latch, clock gate or macro clock pin.
-# Every other net of a tree, from the clock port down to the last buffer
-# level, is a trunk net.
+# A leaf net drives at least one flop, latch or macro clock pin. Every other
+# net of a tree, from the clock port down to the last buffer level, is a
+# trunk net. A clock gate is a cell of the tree like a buffer, so a net that
+# feeds clock gates and no register is a trunk net: a gate's feed can span
+# a unit, and on M2 to M5 one such net of three gates reached 50 ps at SS.
 
 proc tree_cell {master} {
     global tree_cell_cache
@@ -54,11 +56,10 @@ proc clock_net_classes {} {
             }
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            if {[$master isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            if {[string match ICG* [$master getName]]} {
+                lappend queue {*}[output_nets $inst]
+            } elseif {[$master isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
                 set class leaf
-                if {[string match ICG* [$master getName]]} {
-                    lappend queue {*}[output_nets $inst]
-                }
             } elseif {[tree_cell $master]} {
                 lappend queue {*}[output_nets $inst]
             } else {

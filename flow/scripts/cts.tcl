@@ -54,16 +54,20 @@ puts "cts: $gates clock gates sized up to ICGx4"
 # Tree
 # ------------------------------------------------------------------------------
 # LVT buffers only. Clusters stay small enough for the 50 ps clock transition
-# at the slow corner. Sink buffers are BUFx12, whose input takes half the
-# capacitance of BUFx16f, because the lowest trunk nets drive up to 20 of them.
+# at the slow corner once the leaf nets are routed on M2 to M5. Sink buffers
+# are BUFx12, whose input takes half the capacitance of BUFx16f, because the
+# lowest trunk nets drive up to 20 of them. With clusters of 20 flops within
+# 25 um, leaf nets averaged 15 um across and a global route held to M2 to M5
+# gave six of them over 50 ps at SS (up to 110 ps). With 8 flops within 12 um
+# they average 8 um, and the same route gives at most 29 ps at a flop.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis \
     -buf_list                     $tree_buffers \
     -root_buf                     BUFx16f_ASAP7_75t_L \
     -sink_clustering_enable \
     -sink_clustering_buffer       BUFx12_ASAP7_75t_L \
-    -sink_clustering_size         20 \
-    -sink_clustering_max_diameter 25 \
+    -sink_clustering_size         8 \
+    -sink_clustering_max_diameter 12 \
     -repair_clock_nets
 
 # ------------------------------------------------------------------------------

@@ -40,7 +40,9 @@ if {$setup < 0 || $hold < 0 || $slews > 0} {
     }
 
     global_route -start_incremental
-    repair_design -slew_margin 5 -cap_margin 5
+    # The repair times the nets it builds on estimates, which fall short of
+    # the extracted slew on long nets, so slew keeps 10% in hand.
+    repair_design -slew_margin 10 -cap_margin 5
     repair_timing -setup -setup_margin 2 -skip_last_gasp
     repair_hold -hold_margin 4 -max_buffer_percent 5
 

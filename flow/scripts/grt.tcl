@@ -32,7 +32,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage 11_before func
 
-repair_design -slew_margin 10 -cap_margin 10
+# Slew keeps 20% in hand. On the last routed run, data pins that met the
+# limit with 10% here reached 83 ps at SS once extracted.
+repair_design -slew_margin 20 -cap_margin 10
 route_incremental $back_dir/11_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 
