@@ -234,19 +234,20 @@ because the stock arrays break the kit's via spacing.
 --------------
 
 The clock enters on the south edge. The tree is built from LVT buffers
-(BUFx4 to BUFx16f) with sink clusters of at most 20 flops within 25 um, so
-that leaf transitions stay within 50 ps at SS. Each unit's clock gate
+(BUFx4 to BUFx16f) with sink clusters of at most 8 flops within 12 um, so
+that leaf transitions stay within 50 ps at SS on the resistive M2 to M5
+wire that the leaf nets get. Each unit's clock gate
 heads a branch of its own. The macro clock pins are taken off before the
 tree is built, because the tree builder would give them a tree of their
 own that arrives well ahead of the flops, and each is then hung on a buffer
 of its own beside the macro, fed from the trunk net whose arrival is
 nearest to that of the flops around it.
 
-A trunk net is a clock net that drives no register, gate or macro clock
-pin, and a leaf net is one that does. Trunk nets are routed on M6 and M7
-only, by the global router's clock layer range. Leaf nets are held to M2
-to M5 by a second global route that sees only those layers, whose guides
-the detailed router follows. The project's clock report measures the
+A leaf net is a clock net that drives a register or a macro clock pin,
+and every other clock net, clock-gate feeds among them, is a trunk net.
+Trunk nets are routed on M6 and M7 only, by the global router's clock layer
+range. Leaf nets are held to M2 to M5 by a second global route of the leaf
+nets alone on those layers, whose guides the detailed router follows. The project's clock report measures the
 result on every routed database.
 
 7 Timing set-up
