@@ -14,7 +14,7 @@ include flow/back.mk
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-.PHONY: placed-odb sim ci signoff reset_x scan_flush
+.PHONY: placed-odb sim ci signoff reset_x scan_flush gate_activity
 
 # Database that the early sign-off and the target check read in CI
 placed-odb:
@@ -26,6 +26,9 @@ sim:
 reset_x:
 	scripts/reset_x.sh
 
+gate_activity:
+	scripts/gate_activity.sh
+
 scan_flush: place
 	scripts/scan_flush.sh
 
@@ -33,5 +36,5 @@ ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
 # Every level from a clean checkout to GDS, then the command and own scripts
-signoff: views clock_report scan_flush reset_x
+signoff: views clock_report scan_flush reset_x gate_activity
 	signoff run $(CONFIG) --out build/signoff/grodno_tc

@@ -75,21 +75,41 @@ following table.
 ==============================  =========================  =====================
 Check                           Result                     Limit
 ==============================  =========================  =====================
-Lines covered                   498 of 498 (100%)          90%
-Branches covered                138 of 138 (100%)          90%
+Lines covered                   510 of 510 (100%)          90%
+Branches covered                140 of 140 (100%)          90%
 Mutants caught, all modules     30 of 30                   85%
 Mutants caught, control logic   18 of 20                   70%
 Gate simulation, synthesized    11 runs from three random  every run
 netlist                         starts and all ones
 ==============================  =========================  =====================
 
-Two control mutants survive. Neither can be caught by a legal input
-sequence, so both are listed here.
+Two control mutants survive. Both change only when a clock gate opens, and
+neither changes an output under legal inputs, so both are listed here.
 
-* ``gtc_apb.sv``, the request-copy enable stuck at 1. It changes only when
-  the request fields are copied, and APB requires the master to hold them
-  stable in that window.
+* ``gtc_apb.sv``, the start term of the request-copy enable stuck at 1. The
+  request gate then opens in every ``pclk`` cycle while the core is ready,
+  and the request fields are also copied in idle cycles. The core captures
+  them only after the request toggle, and APB requires the master to hold
+  them stable until the transfer ends.
 * ``gtc_rewrite.sv``, the reset term of the rewrite unit's clock-gate
-  enable inverted. It changes only whether the gate opens during reset,
-  which no two-state run can observe. The term is kept because review
-  finding R6 needs it for four-state and power-up behaviour.
+  enable inverted. The gate then stays open in every cycle out of reset,
+  and in reset it opens only while a stage holds a valid word. The stage
+  valids still clear, and the extra loads of the data registers happen
+  only while no stage is valid, which no output shows. The term is kept
+  because review finding R6 needs it for four-state and power-up
+  behaviour.
+
+Gate activity can be seen only on the gated clocks inside the design
+(``u_apb.request_pclk`` and ``u_rewrite.gclk``). The testbench is held to
+the design's ports, because the sign-off rules forbid references into the
+design instance and the mutant and gate-level runs simulate a flattened
+netlist in which these names do not exist. A check of the project's own,
+``scripts/gate_activity.sh``, therefore runs the testbench on the RTL with
+monitors bound into the APB bridge and the rewrite unit. It fails when the
+request gate opens while ``apb_psel`` is low, or the rewrite gate opens
+while no stage holds a valid word out of reset, with ``scan_en`` low in
+both cases. It passes all eleven runs on the RTL, and it fails every run
+on a copy of the RTL with either mutation applied (163 to 208 request-gate
+errors a run for the first, one error in every closed cycle for the
+second). The sign-off command's mutant figures above do not count this
+check, so both mutants stay listed there as survivors.

@@ -35,6 +35,7 @@ step flow make global_place FRONT_THREADS="$threads"
 step early signoff run signoff/grodno_tc.toml --early "$(make -s placed-odb)" --out "$out/early"
 step targets openroad -exit -no_init scripts/check_targets.tcl
 step reset_x scripts/reset_x.sh
+step gate_activity scripts/gate_activity.sh
 
 if wait $function_pid; then
     passed=$((passed + 1))
