@@ -295,6 +295,60 @@ foreach entry $macro_buffers {
 puts "cts: [split_crowded_trunks] crowded trunk nets split after the macro hook-up"
 
 # ------------------------------------------------------------------------------
+# Long trunk nets
+# ------------------------------------------------------------------------------
+# A split leaves the crowded net driving its two new buffers, which can stand
+# 100 um from the driver. Routed, four such nets reached 54 to 80 ps at SS,
+# where the placement estimate gave 53 to 56 ps. A trunk net over 32 ps at a
+# load whose farthest load is over 50 um away gets a BUFx16f halfway between
+# its driver and the middle of its loads. A second pass takes the new nets
+# whose loads lie in several directions.
+proc repeat_long_trunks {} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set repeated 0
+    dict for {name class} [clock_net_classes] {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$class ne "trunk" || $driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set loads {}
+        set worst 0.0
+        set farthest 0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+            lassign [$iterm getAvgXY] found x y
+            set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+            incr sum_x $x
+            incr sum_y $y
+            lappend loads $pin
+        }
+        if {$worst <= 32.0 || [ord::dbu_to_microns $farthest] <= 50.0} {
+            continue
+        }
+        set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+        set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+        insert_buffer -net $name -load_pins $loads -buffer_cell BUFx16f_ASAP7_75t_L \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clkbuf_repeat -net_name clknet_repeat
+        puts [format "cts: %s repeated, %d loads up to %.1f um away at up to %.1f ps" \
+            $name [llength $loads] [ord::dbu_to_microns $farthest] $worst]
+        incr repeated
+    }
+    return $repeated
+}
+puts "cts: [repeat_long_trunks] long trunk nets repeated"
+puts "cts: [repeat_long_trunks] long trunk nets repeated in a second pass"
+
+# ------------------------------------------------------------------------------
 # Legalization and reports
 # ------------------------------------------------------------------------------
 detailed_placement
