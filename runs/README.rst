@@ -26,6 +26,7 @@ No.  Run                         Stage        WNS      TNS       Hold    Overflo
 6    denser grid, leaf guides    route        +5.2     0         +5.0    0         n/a    n/a          a6036c6
 7    denser grid, run-5 routing  sign-off     +3.0     0         -3.6    0         0      6,342        04da71a
 8    committed back end, ECO     sign-off     +2.9     0         +3.5    0         0      6,443        2ee01cb
+9    small clusters, R18 RTL     sign-off     +5.3     0         +9.7    0         0      6,709        7714d29
 ===  ==========================  ===========  =======  ========  ======  ========  =====  ===========  =========
 
 2 Records
@@ -175,5 +176,54 @@ Hold at FF (ps)                     -3.6        +3.5
 Pins over 75 ps at SS               134         20
 Unbuffered ports                    3           0
 Clock slew at TT (ps)               not read    70.5
+==================================  ==========  ==========
+
+Run 9 was the first build of the RTL of commit a384297 (review finding
+R18) and the clock tree of commit 7714d29. Trial global routes of the
+placed design, held to M2 to M5 as the leaf guides are, had shown where
+run 8's 70 ps clock pins came from. With clusters of 20 flops within
+25 um the leaf nets averaged 15 um across, and with every net crowded onto
+M2 to M5 the overflow passes sent some leaf nets round the crowd (one of
+49 um across reached 110 ps at SS). The tree now takes clusters of 8 flops
+within 12 um, the leaf guides come from a route of the leaf nets alone,
+and a net that feeds only clock gates counts as a trunk net. The leaf
+route then gave 25.8 ps at worst, and global route gave setup +6.7 ps and
+hold +13.7 ps with no overflow.
+
+Run 9 routed with no violation in 28 minutes (flow stage times 66 minutes
+from the tree to the views). Extraction kept hold at +9.7 ps, and the ECO
+repaired 14 slew misses on 29 nets. The whole sign-off run gave
+
+::
+
+  OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 8 pins over; worst _46761_/A1 0.0855 ns (at most 0.075)
+          fail slew/func/TT: 2 pins over; worst clkbuf_split14827/A 0.07738 ns (at most 0.075)
+  OPEN  clocks       13 of 16 items passed
+          fail port_skew/func/SS/clk: 0.072364 ns (at most 0.04705), u_crc_regen.out_data[157]$_SDFF_PP0_/CLK at 0.3577, mean 0.2853; 60 of 711 port registers over
+  FAIL  record       16 of 19 items passed
+
+with the clock slew at TT now within its limit. The record check fails
+because the recorded figures are still those of run 5. The team's clock
+report on the routed database (before the ECO) found every leaf pin under
+40 ps at SS. The trunk nets that the split pass leaves driving two buffers
+100 um away reached 54 to 80 ps, and 170 short trunk pieces (up to
+12.6 um, on M5 beside M6 straps) lie off M6 and M7. The output registers
+of the CRC unit stand 70 um from that unit's tree, behind up to five
+added buffers, and arrive 72 ps after the port registers' mean.
+
+The following table compares run 9 with run 8.
+
+==================================  ==========  ==========
+Figure                              Run 8       Run 9
+==================================  ==========  ==========
+Setup at SS (ps)                    +2.9        +5.3
+Hold at FF (ps)                     +3.5        +9.7
+Pins over 75 ps at SS               20          8
+Clock slew at TT (ps)               70.5        within 50
+Worst leaf clock pin at SS (ps)     75.3        under 40
+Port register skew at SS (ps)       within 47   72.4
+Power on the workload (mW)          80.4        84.4
+Wire (mm)                           273         279
 ==================================  ==========  ==========
 

@@ -349,6 +349,143 @@ puts "cts: [repeat_long_trunks] long trunk nets repeated"
 puts "cts: [repeat_long_trunks] long trunk nets repeated in a second pass"
 
 # ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+# Port registers must sit near the mean arrival of their kind. The output
+# registers of the CRC unit lie 70 um from its tree, and the split and repeat
+# passes above put up to five buffers between them and their branch, which
+# made them 100 ps late. A leaf buffer over 15 ps late at a port register is
+# taken off its net and fed from the deepest trunk net above it that is early
+# enough. The buffers fed from one net share a new BUFx16f halfway, since one
+# each loaded that net to 90 ps. Buffers left with no load go.
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk pclk}} {
+            lappend inputs $port
+        }
+    }
+    set registers {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {$clock_pin ne "" && ![string match *u_icg $name] &&
+            [get_name [lindex [get_property $clock_pin clocks] 0]] eq "clk"} {
+            lappend registers $name
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+proc remove_unloaded {net} {
+    set block [ord::get_db_block]
+    while {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![tree_cell [[$driver getInst] getMaster]]} {
+            return
+        }
+        set inst [$driver getInst]
+        set next [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+proc balance_port_registers {} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set registers [port_registers]
+    set total 0.0
+    foreach name $registers {
+        set total [expr {$total + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+    }
+    set mean [expr {$total / [llength $registers]}]
+    set late [dict create]
+    foreach name $registers {
+        set excess [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]
+        set driver [[[$block findInst $name] findITerm CLK] getNet]
+        set driver [$driver getFirstOutput]
+        if {$excess > 15.0 && $driver ne "NULL" && [tree_cell [[$driver getInst] getMaster]]} {
+            set buffer [[$driver getInst] getName]
+            if {![dict exists $late $buffer] || [dict get $late $buffer] < $excess} {
+                dict set late $buffer $excess
+            }
+        }
+    }
+    set fed 0
+    set formers {}
+    set groups [dict create]
+    dict for {buffer excess} $late {
+        set inst [$block findInst $buffer]
+        set input [$inst findITerm A]
+        set pin [get_pins $buffer/A]
+        set target [expr {[get_property $pin arrival_max_rise] - $excess - 30.0}]
+        set chosen ""
+        set net [$input getNet]
+        set levels 0
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![tree_cell [[$driver getInst] getMaster]]} {
+                break
+            }
+            set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+            if {$levels > 0 && [get_property $output arrival_max_rise] <= $target} {
+                set chosen $net
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+            incr levels
+        }
+        if {$chosen ne ""} {
+            dict lappend groups [$chosen getName] $buffer
+        }
+    }
+    dict for {name buffers} $groups {
+        set chosen [$block findNet $name]
+        set sum_x 0
+        set sum_y 0
+        foreach buffer $buffers {
+            set input [[$block findInst $buffer] findITerm A]
+            lappend formers [[$input getNet] getName]
+            $input disconnect
+            $input connect $chosen
+            lassign [$input getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        estimate_parasitics -placement
+        lassign [[$chosen getFirstOutput] getAvgXY] found driver_x driver_y
+        set x [expr {($driver_x + $sum_x / [llength $buffers]) / 2}]
+        set y [expr {($driver_y + $sum_y / [llength $buffers]) / 2}]
+        insert_buffer -net $name -load_pins [lmap buffer $buffers {string cat $buffer /A}] \
+            -buffer_cell BUFx16f_ASAP7_75t_L \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clkbuf_port -net_name clknet_port
+        puts [format "cts: %d leaf buffers of late port registers fed from %s" [llength $buffers] $name]
+        incr fed [llength $buffers]
+    }
+    foreach former [lsort -unique $formers] {
+        remove_unloaded [$block findNet $former]
+    }
+    estimate_parasitics -placement
+    set spread {}
+    foreach name $registers {
+        lappend spread [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]
+    }
+    puts [format "cts: %d port registers, arrivals %+.1f to %+.1f ps from the former mean" \
+        [llength $registers] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+    return $fed
+}
+puts "cts: [balance_port_registers] leaf buffers of late port registers fed higher up"
+
+# ------------------------------------------------------------------------------
 # Legalization and reports
 # ------------------------------------------------------------------------------
 detailed_placement
