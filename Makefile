@@ -29,8 +29,8 @@ reset_x:
 gate_activity:
 	scripts/gate_activity.sh
 
-scan_flush: place
-	scripts/scan_flush.sh
+scan_flush: final
+	scripts/scan_flush.sh $(BACK_DIR)/final.odb
 
 ci:
 	THREADS=$(THREADS) scripts/ci.sh

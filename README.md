@@ -83,7 +83,8 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 kit as installed.
 | `make views` | Whole flow to GDS and the hand-off views |
 | `make signoff` | Everything from a clean checkout, then the sign-off command and the project's own scripts |
 | `make reset_x` | Four-state reset simulation of the RTL (Icarus) |
-| `make scan_flush` | Shift through every scan chain of the stitched netlist |
+| `make scan_flush` | Shift through every scan chain of the routed netlist |
+| `make gate_activity` | Clock-gate activity of the RTL under the testbench (own check) |
 | `make clock_report` | Clock wire by layer and worst transition against both limits |
 
 ## Documents
