@@ -94,30 +94,29 @@ if {[info exists touched] && [llength $touched]} {
     puts "eco: [pair_trunk_guides] trunk guide pieces copied between M6 and M7"
 
     # The router can stop on a pin that it finds no access point for
-    # (DRT-1231), on a net that the round did not touch. That net loses its
-    # wires too and the route starts again, at most three times.
-    for {set attempt 1} {1} {incr attempt} {
-        set failed [catch {
-            tee -variable route_log [list detailed_route \
-                -output_drc $back_dir/13_eco_drc.rpt \
-                -or_seed    42 \
-                -verbose    1]
-        } message]
-        if {!$failed} {
-            break
-        }
-        if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+    # (DRT-1231), on a net that the round did not touch. On run 10, removing
+    # that net's wires only moved the stop to another pin, so every net
+    # loses its wires and is routed afresh along its guides.
+    set failed [catch {
+        tee -variable route_log [list detailed_route \
+            -output_drc $back_dir/13_eco_drc.rpt \
+            -or_seed    42 \
+            -verbose    1]
+    } message]
+    if {$failed} {
+        if {![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
             error $message
         }
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            error "eco: no pin $pin in the design"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: $pin has no access point, [$net getName] routed again"
+        puts "eco: $pin has no access point, every net routed again"
+        detailed_route \
+            -output_drc $back_dir/13_eco_drc.rpt \
+            -or_seed    42 \
+            -verbose    1
     }
     set violations [detailed_route_num_drvs]
     check_antennas -report_file $back_dir/13_eco_antennas.rpt
