@@ -3,7 +3,9 @@
 # ==============================================================================
 source flow/scripts/back_setup.tcl
 source flow/scripts/clock_nets.tcl
-load_stage 12_route
+set eco_input  $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+load_stage $eco_input
 
 set ::clock_tree_built 1
 read_mode func
@@ -18,9 +20,9 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # session, is read for each corner on its own, since a single read leaves the
 # fast corner's hold a few ps off.
 foreach corner $back_corners {
-    read_spef -corner $corner $back_dir/12_route.spef
+    read_spef -corner $corner $back_dir/$eco_input.spef
 }
-report_stage 13_before func
+report_stage ${eco_output}_before func
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -84,7 +86,7 @@ if {$setup < 0 || $hold < 0 || $slews > 0} {
         }
     }
     puts "eco: [llength $touched] nets routed again"
-    global_route -end_incremental -congestion_report_file $back_dir/13_eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $back_dir/${eco_output}_congestion.rpt
 }
 
 # A round that changed no cell leaves the wires as they are.
@@ -99,7 +101,7 @@ if {[info exists touched] && [llength $touched]} {
     # loses its wires and is routed afresh along its guides.
     set failed [catch {
         tee -variable route_log [list detailed_route \
-            -output_drc $back_dir/13_eco_drc.rpt \
+            -output_drc $back_dir/${eco_output}_drc.rpt \
             -or_seed    42 \
             -verbose    1]
     } message]
@@ -114,14 +116,14 @@ if {[info exists touched] && [llength $touched]} {
         }
         puts "eco: $pin has no access point, every net routed again"
         detailed_route \
-            -output_drc $back_dir/13_eco_drc.rpt \
+            -output_drc $back_dir/${eco_output}_drc.rpt \
             -or_seed    42 \
             -verbose    1
     }
     set violations [detailed_route_num_drvs]
-    check_antennas -report_file $back_dir/13_eco_antennas.rpt
+    check_antennas -report_file $back_dir/${eco_output}_antennas.rpt
     if {$violations} {
-        save_stage 13_eco
+        save_stage $eco_output
         error "eco: $violations routing violations are left"
     }
     if {![design_is_routed]} {
@@ -134,21 +136,23 @@ if {[info exists touched] && [llength $touched]} {
 # ------------------------------------------------------------------------------
 # Plain fillers of every flavour, since each row segment takes the implant of
 # its neighbours. Decap cells placed after routing can break spacing to the
-# wires beside them.
-filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
+# wires beside them. Only the last round fills.
+if {$::env(ECO_FILL)} {
+    filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
+    check_placement -verbose
+    global_connect
+}
 
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 # The database is saved before the extraction for the report, which drops the
 # router's patches.
-save_stage 13_eco
-report_flavours 13_eco
+save_stage $eco_output
+report_flavours $eco_output
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $back_dir/13_eco.spef
+write_spef $back_dir/$eco_output.spef
 foreach corner $back_corners {
-    read_spef -corner $corner $back_dir/13_eco.spef
+    read_spef -corner $corner $back_dir/$eco_output.spef
 }
-report_stage 13_eco func
+report_stage $eco_output func
