@@ -27,6 +27,7 @@ No.  Run                         Stage        WNS      TNS       Hold    Overflo
 7    denser grid, run-5 routing  sign-off     +3.0     0         -3.6    0         0      6,342        04da71a
 8    committed back end, ECO     sign-off     +2.9     0         +3.5    0         0      6,443        2ee01cb
 9    small clusters, R18 RTL     sign-off     +5.3     0         +9.7    0         0      6,709        7714d29
+10   long trunk nets repeated    ECO (fails)  +7.8     0         +8.8    0         0      n/a          8714468
 ===  ==========================  ===========  =======  ========  ======  ========  =====  ===========  =========
 
 2 Records
@@ -226,4 +227,26 @@ Port register skew at SS (ps)       within 47   72.4
 Power on the workload (mW)          80.4        84.4
 Wire (mm)                           273         279
 ==================================  ==========  ==========
+
+Run 10 added a BUFx16f halfway along every trunk net over 32 ps whose
+loads lie over 50 um from its driver (flow at commit 8714468). It routed
+with no violation, with setup +7.8 ps and hold +8.8 ps on the extracted
+route, and the worst clock pin fell from 80.6 ps to 58.8 ps at SS (a
+balancing load of the tree builder, 82 um from its repeater), with every
+other clock pin under 47 ps. The repeaters put the CRC unit's output
+registers still later, however: on the global route's parasitics 60 port
+registers lay more than 47 ps from their mean, where run 9 had 22. The ECO
+round then stopped three times on pins of untouched nets:
+
+::
+
+  [ERROR DRT-1231] Pin u_crc_regen.s10_data\[193\]$_DFF_P_/SE does not have access point
+  [ERROR DRT-1231] Pin u_residence.s5_sum\[63\]$_DFF_P_/SI does not have access point
+
+Removing the named net's wires only moved the stop to another pin. The ECO
+now routes every net afresh along its guides at the first such stop, and it
+runs in two rounds, each on its own extraction, so that the second round
+takes what the first round's rerouting broke. Run 10 was not carried
+further, because run 11 builds the same tree with the port registers
+balanced.
 
