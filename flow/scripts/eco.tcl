@@ -59,7 +59,11 @@ if {$setup < 0 || $hold < 0 || $slews > 0} {
             lappend locked $inst
         }
     }
+    # New and resized cells keep a site clear on each side. Abutting a routed
+    # flop, they left its SI or SE pin without an access point (DRT-1231).
+    set_placement_padding -global -left 1 -right 1
     detailed_placement
+    set_placement_padding -global -left 0 -right 0
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -95,31 +99,11 @@ if {[info exists touched] && [llength $touched]} {
     puts "eco: [raise_trunk_guides] trunk guide pieces raised to M6 and M7"
     puts "eco: [pair_trunk_guides] trunk guide pieces copied between M6 and M7"
 
-    # The router can stop on a pin that it finds no access point for
-    # (DRT-1231), on a net that the round did not touch. On run 10, removing
-    # that net's wires only moved the stop to another pin, so every net
-    # loses its wires and is routed afresh along its guides.
-    set failed [catch {
-        tee -variable route_log [list detailed_route \
-            -output_drc $back_dir/${eco_output}_drc.rpt \
-            -or_seed    42 \
-            -verbose    1]
-    } message]
-    if {$failed} {
-        if {![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
-            error $message
-        }
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "eco: $pin has no access point, every net routed again"
-        detailed_route \
-            -output_drc $back_dir/${eco_output}_drc.rpt \
-            -or_seed    42 \
-            -verbose    1
-    }
+    detailed_route \
+        -output_drc      $back_dir/${eco_output}_drc.rpt \
+        -or_seed         42 \
+        -droute_end_iter 64 \
+        -verbose         1
     set violations [detailed_route_num_drvs]
     check_antennas -report_file $back_dir/${eco_output}_antennas.rpt
     if {$violations} {
