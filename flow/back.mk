@@ -88,12 +88,20 @@ do-guides:
 	$(BACK_OPENROAD) flow/scripts/clock_guides.tcl
 
 # Two rounds, each on the SPEF of its own extraction session. The second
-# takes what the first one's rerouting broke, and only it fills.
+# takes what the first one's rerouting broke, and only it fills. A round
+# whose route fails is dropped, and the database before it is filled as it
+# is, with its misses left to sign-off.
 do-eco:
 	BACK_STAGE=12_route $(BACK_OPENROAD) flow/scripts/extract.tcl
-	ECO_INPUT=12_route ECO_OUTPUT=13_eco_first ECO_FILL=0 $(BACK_OPENROAD) flow/scripts/eco.tcl
-	BACK_STAGE=13_eco_first $(BACK_OPENROAD) flow/scripts/extract.tcl
-	ECO_INPUT=13_eco_first ECO_OUTPUT=13_eco ECO_FILL=1 $(BACK_OPENROAD) flow/scripts/eco.tcl
+	if ECO_INPUT=12_route ECO_OUTPUT=13_eco_first ECO_FILL=0 $(BACK_OPENROAD) flow/scripts/eco.tcl; then \
+	    BACK_STAGE=13_eco_first $(BACK_OPENROAD) flow/scripts/extract.tcl && \
+	    { ECO_INPUT=13_eco_first ECO_OUTPUT=13_eco ECO_FILL=1 $(BACK_OPENROAD) flow/scripts/eco.tcl || \
+	      { echo "eco: second round dropped, first round filled"; \
+	        ECO_INPUT=13_eco_first ECO_OUTPUT=13_eco ECO_FILL=1 ECO_REPAIR=0 $(BACK_OPENROAD) flow/scripts/eco.tcl; }; }; \
+	else \
+	    echo "eco: first round dropped, routed database filled"; \
+	    ECO_INPUT=12_route ECO_OUTPUT=13_eco ECO_FILL=1 ECO_REPAIR=0 $(BACK_OPENROAD) flow/scripts/eco.tcl; \
+	fi
 
 # The macros have no layout, so their cells may stay empty. The KLayout
 # technology counts its LEF paths from the DEF's folder.

@@ -35,7 +35,8 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold
 # Only new, resized and moved cells change. Their nets lose their wires, the
 # global router routes them again, and the detailed router fills them in
 # around the wires that stay.
-if {$setup < 0 || $hold < 0 || $slews > 0} {
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
+if {$repair && ($setup < 0 || $hold < 0 || $slews > 0)} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
