@@ -28,6 +28,7 @@ No.  Run                         Stage        WNS      TNS       Hold    Overflo
 8    committed back end, ECO     sign-off     +2.9     0         +3.5    0         0      6,443        2ee01cb
 9    small clusters, R18 RTL     sign-off     +5.3     0         +9.7    0         0      6,709        7714d29
 10   long trunk nets repeated    ECO (fails)  +7.8     0         +8.8    0         0      n/a          8714468
+11   port registers balanced     sign-off     +7.8     0         +9.7    0         0      6,717        500e409
 ===  ==========================  ===========  =======  ========  ======  ========  =====  ===========  =========
 
 2 Records
@@ -244,9 +245,65 @@ round then stopped three times on pins of untouched nets:
   [ERROR DRT-1231] Pin u_residence.s5_sum\[63\]$_DFF_P_/SI does not have access point
 
 Removing the named net's wires only moved the stop to another pin. The ECO
-now routes every net afresh along its guides at the first such stop, and it
-runs in two rounds, each on its own extraction, so that the second round
-takes what the first round's rerouting broke. Run 10 was not carried
+now runs in two rounds, each on its own extraction, so that the second
+round takes what the first round's rerouting broke. Run 10 was not carried
 further, because run 11 builds the same tree with the port registers
 balanced.
+
+Run 11 took the tree of run 10 with one more pass (flow at commit
+500e409). Each leaf buffer over 15 ps late at a port register is fed from
+the deepest trunk net above it that is early enough, and the buffers fed
+from one net share a new BUFx16f halfway. A first version gave each leaf
+buffer its own BUFx16f, which loaded the CRC unit's level-4 trunk nets to
+90 ps on the placement estimate. The shared version moved 39 leaf buffers
+and took the latest port register from +113 ps to +15 ps of the mean on
+that estimate. On the extracted route, port registers lay within 28 ps of
+their mean and the register arrivals spread over 68 ps at SS (101 ps in
+run 9).
+
+The route was clean in 25 minutes. The ECO round stopped, as run 10's had,
+on a pin without an access point:
+
+::
+
+  [ERROR DRT-1231] Pin u_residence.s5_sum\[63\]$_DFF_P_/SI does not have access point
+
+Routing every net again in the same session after that stop ended 64
+search-and-repair iterations with 189 violations, where the first route
+of the same guides had converged in four. A site of padding around the
+round's new cells did not help either. The ECO stage now drops a round
+whose route fails and fills the database before it, so run 11 went to
+sign-off as routed, with its 8 slew misses unrepaired:
+
+::
+
+  OPEN  electrical   11 of 13 items passed
+          fail slew/func/SS: 8 pins over; worst _46761_/A1 0.08566 ns (at most 0.075)
+  FAIL  clocks       16 of 17 items passed
+          fail pending/*: nothing fails under the pending row grodno_tc:clocks: remove the row
+
+Every other check passed, and the clocks row was removed, so the same
+result now reads SIGNOFF OPEN. The 8 pins are the loads of one INVx1
+(_44884_) that meets the limit on the global route's estimates. The
+team's clock report on run 11 failed at SS on 168 trunk pieces off M6 and
+M7 (886 of 6,938 um, mostly M5 hops of under 5 um beside the M6 straps)
+and on one trunk pin at 50.5 ps, and at FF on the same pieces only. The
+scan flush of the routed netlist and the four-state reset simulation
+passed.
+
+The following table compares run 11 with run 9.
+
+==================================  ==========  ==========
+Figure                              Run 9       Run 11
+==================================  ==========  ==========
+Setup at SS (ps)                    +5.3        +7.8
+Hold at FF (ps)                     +9.7        +9.7
+Data pins over 75 ps at SS          8           8
+Worst clock pin at SS (ps)          80.6        50.5
+Port register skew at SS (ps)       72.4        30.5
+Register arrival spread at SS (ps)  101         68
+Trunk pieces off M6 and M7          224         168
+Power on the workload (mW)          84.4        84.5
+Wire (mm)                           279         280
+==================================  ==========  ==========
 
