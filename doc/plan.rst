@@ -243,6 +243,13 @@ own that arrives well ahead of the flops, and each is then hung on a buffer
 of its own beside the macro, fed from the trunk net whose arrival is
 nearest to that of the flops around it.
 
+The tree builder leaves some trunk nets crowded or long. A trunk net over
+40 ps at a load hands its loads to two new buffers, and one over 32 ps
+whose loads lie over 50 um away gets a buffer halfway. These passes add
+buffers to some branches only, which made the CRC unit's output registers
+late, so a leaf buffer over 15 ps late at a port register is then fed from
+a higher trunk net through a shared buffer.
+
 A leaf net is a clock net that drives a register or a macro clock pin,
 and every other clock net, clock-gate feeds among them, is a trunk net.
 Trunk nets are routed on M6 and M7 only, by the global router's clock layer

@@ -121,6 +121,22 @@ puts "cts: [llength $strays] registers on trunk nets buffered: $strays"
 # loads' spread. That branch gains a level, and the net itself then drives
 # two inputs. It runs before the macro hook-up and again after it, since the
 # macro buffers' stubs load the trunk.
+# Input pins of a net with their places, and the worst slew among them
+proc net_loads {net} {
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $pin $x $y]
+    }
+    return [list $worst $loads]
+}
+
 proc split_crowded_trunks {} {
     set block [ord::get_db_block]
     set_propagated_clock [all_clocks]
@@ -131,17 +147,7 @@ proc split_crowded_trunks {} {
         if {$class ne "trunk" || [$net getFirstOutput] eq "NULL"} {
             continue
         }
-        set loads {}
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list $pin $x $y]
-        }
+        lassign [net_loads $net] worst loads
         if {$worst <= 40.0 || [llength $loads] < 4} {
             continue
         }
@@ -314,18 +320,13 @@ proc repeat_long_trunks {} {
             continue
         }
         lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [net_loads $net] worst placed
         set loads {}
-        set worst 0.0
         set farthest 0
         set sum_x 0
         set sum_y 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
-            lassign [$iterm getAvgXY] found x y
+        foreach load $placed {
+            lassign $load pin x y
             set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
             incr sum_x $x
             incr sum_y $y
