@@ -282,8 +282,8 @@ sign-off as routed, with its 8 slew misses unrepaired:
   FAIL  clocks       16 of 17 items passed
           fail pending/*: nothing fails under the pending row grodno_tc:clocks: remove the row
 
-Every other check passed, and the clocks row was removed, so the same
-result now reads SIGNOFF OPEN. The 8 pins are the loads of one INVx1
+Every other check passed. The stale clocks row was then removed, which
+leaves the open electrical item as the run's only miss. The 8 pins are the loads of one INVx1
 (_44884_) that meets the limit on the global route's estimates. The
 team's clock report on run 11 failed at SS on 168 trunk pieces off M6 and
 M7 (886 of 6,938 um, mostly M5 hops of under 5 um beside the M6 straps)

@@ -21,8 +21,9 @@ LVS, equivalence and gate simulation. The open `electrical` item holds 8
 data pins at 85.7 ps against 75 ps, all on the net of one INVx1, because
 the ECO round that would repair them stopped on a pin without an access
 point and was dropped. Its verdict was SIGNOFF FAIL only because the
-`clocks` row of the open items had become stale; that row has since been
-removed, so the same result now reads SIGNOFF OPEN. The project's clock
+`clocks` row of the open items had become stale. That row has since been
+removed, and a rerun of the two groups on the same database then gave
+`clocks` PASS (16 of 16) and `electrical` OPEN. The project's clock
 report still fails on trunk wire off M6 and M7 and on one trunk pin at
 50.5 ps at SS. The open items are listed below and in `signoff/pending`.
 The table below gives each target with the latest measured figure and the
