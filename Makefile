@@ -38,3 +38,15 @@ ci:
 # Every level from a clean checkout to GDS, then the command and own scripts
 signoff: views clock_report scan_flush reset_x gate_activity
 	signoff run $(CONFIG) --out build/signoff/grodno_tc
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+.PHONY: layout_png
+
+# Draws the final database as it is and starts no stage of the flow
+layout_png:
+	LAYOUT_DB=$(BACK_DIR)/final.odb LAYOUT_TABLE=$(BACK_DIR)/grodno_tc_layout.tsv \
+	    openroad -exit -no_init -threads 1 -python scripts/layout_png.py
+	LAYOUT_TABLE=$(BACK_DIR)/grodno_tc_layout.tsv LAYOUT_PNG=$(BACK_DIR)/grodno_tc_layout.png \
+	    klayout -zz -r scripts/layout_png.py

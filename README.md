@@ -10,7 +10,12 @@ every frame that arrives bad. The block is one flat hardened partition,
 `grodno_tc`, on ASAP7 at the SS corner (0.63 V, 100 C) under the long-life
 set-up.
 
-![Routed layout, M4 to M7 and the outline](runs/grodno_tc_layout.png)
+![Run 11 layout: standard cells coloured by unit, SRAM macros and the notched outline](runs/grodno_tc_layout.png)
+
+The picture is drawn by `make layout_png` from the final database of run 11.
+Flops are coloured by the unit in their names, and every other cell takes the
+unit of the flops or macros nearest to it in the netlist. Clock tree cells are
+black, and the M8 and M9 straps are shown faintly.
 
 **Status: not signed off.** Run 11, built by the flow at commit 500e409
 from the RTL of commit a384297 (review finding R18), went through GDS and
@@ -92,6 +97,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 kit as installed.
 | `make scan_flush` | Shift through every scan chain of the routed netlist |
 | `make gate_activity` | Clock-gate activity of the RTL under the testbench (own check) |
 | `make clock_report` | Clock wire by layer and worst transition against both limits |
+| `make layout_png` | Layout picture of the final database in `build/back/grodno_tc_layout.png` |
 
 ## Documents
 
