@@ -83,3 +83,10 @@ max    = 12
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze: 199.26 x 99.63 um, notched, 46% starting utilization
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+max    = 19853
