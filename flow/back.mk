@@ -132,3 +132,9 @@ do-views:
 .PHONY: clean_back
 clean_back:
 	rm -rf $(BACK_DIR)
+
+# Global-route slew estimate against the first extraction
+.PHONY: slew_estimate
+slew_estimate: eco
+	python3 flow/scripts/slew_estimate.py $(BACK_DIR)/11_grt_slews.txt \
+	    $(BACK_DIR)/13_eco_first_before_slews.txt | tee $(BACK_DIR)/slew_estimate.rpt

@@ -84,12 +84,48 @@ proc save_stage {name} {
 # ::clock_tree_built is set.
 proc read_mode {mode} {
     global sdc_dir
+    set ::back_mode $mode
     tee -quiet -variable messages [list read_sdc $sdc_dir/$mode.sdc]
     set warnings [regexp -all -line {^\[WARNING} $messages]
     if {$warnings} {
         puts $messages
         error "back_setup: $sdc_dir/$mode.sdc gave $warnings warnings"
     }
+}
+
+# Repair of slew, capacitance and fanout, once in the mode and once with its
+# case analysis lifted. A net that a case port holds constant (the inverted
+# scan_mode reaches eight pins) is passed by in every mode, yet its wire
+# still has to meet the transition limit.
+proc repair_design_all {args} {
+    global sdc_dir
+    repair_design {*}$args
+
+    set stream [open $sdc_dir/$::back_mode.sdc]
+    set cases [regexp -all -inline -line {^set_case_analysis .*$} [read $stream]]
+    close $stream
+    foreach case $cases {
+        regexp {^set_case_analysis\s+\S+\s+(.*)$} $case -> objects
+        unset_case_analysis [subst $objects]
+    }
+    repair_design {*}$args
+    foreach case $cases {
+        eval $case
+    }
+}
+
+# Worst slew at the slow corner on every input pin, one line a pin, so that
+# the global route's estimate can be set against the extracted route
+proc write_pin_slews {file} {
+    set stream [open $file w]
+    foreach net [get_nets *] {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] eq "input"} {
+                puts $stream "[get_full_name $pin] [get_full_name $net] [get_property $pin slew_max]"
+            }
+        }
+    }
+    close $stream
 }
 
 # ------------------------------------------------------------------------------

@@ -32,9 +32,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage 11_before func
 
-# Slew keeps 20% in hand. On the last routed run, data pins that met the
-# limit with 10% here reached 83 ps at SS once extracted.
-repair_design -slew_margin 20 -cap_margin 10
+# Slew keeps 20% in hand. On run 11, the extracted slew of pins estimated
+# here at 55 to 65 ps came out at most 1.24 times the estimate.
+repair_design_all -slew_margin 20 -cap_margin 10
 route_incremental $back_dir/11_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 
@@ -46,10 +46,19 @@ repair_hold -hold_margin 15 -max_buffer_percent 20
 route_incremental $back_dir/11_grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 
+# Chains of hold buffers, and buffers that setup repair took out, left five
+# pins at 83 to 108 ps on run 12. Slew is repaired once more, and hold after
+# it, since the slew repair may size a delay cell up.
+repair_design_all -slew_margin 20 -cap_margin 10
+repair_hold -hold_margin 15 -max_buffer_percent 20
+route_incremental $back_dir/11_grt_congestion_final.rpt
+estimate_parasitics -global_routing
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 report_stage 11_grt func
+write_pin_slews $back_dir/11_grt_slews.txt
 report_flavours 11_grt
 check_antennas -report_file $back_dir/11_grt_antennas.rpt
 save_stage 11_grt
