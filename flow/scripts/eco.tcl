@@ -23,6 +23,7 @@ foreach corner $back_corners {
     read_spef -corner $corner $back_dir/$eco_input.spef
 }
 report_stage ${eco_output}_before func
+write_pin_slews $back_dir/${eco_output}_before_slews.txt
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -45,7 +46,7 @@ if {$repair && ($setup < 0 || $hold < 0 || $slews > 0)} {
     global_route -start_incremental
     # The repair times the nets it builds on estimates, which fall short of
     # the extracted slew on long nets, so slew keeps 10% in hand.
-    repair_design -slew_margin 10 -cap_margin 5
+    repair_design_all -slew_margin 10 -cap_margin 5
     repair_timing -setup -setup_margin 2 -skip_last_gasp
     repair_hold -hold_margin 4 -max_buffer_percent 5
 
@@ -85,12 +86,26 @@ if {$repair && ($setup < 0 || $hold < 0 || $slews > 0)} {
         }
     }
     set touched [lsort -unique $touched]
-    foreach net $touched {
+
+    # Every signal net loses its wires, not only the touched ones, and the
+    # clock nets keep theirs. On run 11's routed database, a route of the
+    # touched nets alone started from 292 violations and stopped in its
+    # second iteration on a pin of an untouched net without an access point
+    # (DRT-1231 at u_residence.s5_sum[63]/SI, 26 um from the nearest new
+    # cell). The signal nets are routed again along the new guides, around
+    # the clock wires as they stand.
+    set clock_classes [clock_net_classes]
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $clock_classes [$net getName]]} {
+            continue
+        }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            incr rerouted
         }
     }
-    puts "eco: [llength $touched] nets routed again"
+    puts "eco: [llength $touched] nets touched, $rerouted signal nets routed again, [dict size $clock_classes] clock nets kept"
     global_route -end_incremental -congestion_report_file $back_dir/${eco_output}_congestion.rpt
 }
 
