@@ -248,14 +248,29 @@ The tree builder leaves some trunk nets crowded or long. A trunk net over
 whose loads lie over 50 um away gets a buffer halfway. These passes add
 buffers to some branches only, which made the CRC unit's output registers
 late, so a leaf buffer over 15 ps late at a port register is then fed from
-a higher trunk net through a shared buffer.
+a higher trunk net through a shared buffer. A shared buffer takes at most
+six leaf buffers, because one with eleven reached 50.5 ps at SS on run 11.
 
 A leaf net is a clock net that drives a register or a macro clock pin,
 and every other clock net, clock-gate feeds among them, is a trunk net.
 Trunk nets are routed on M6 and M7 only, by the global router's clock layer
 range. Leaf nets are held to M2 to M5 by a second global route of the leaf
-nets alone on those layers, whose guides the detailed router follows. The project's clock report measures the
-result on every routed database.
+nets alone on those layers, whose guides the detailed router follows.
+
+A trunk net reaches a buffer's M1 pin through a via stack from M1 to M6
+over the pin. Each of M2 to M5 in the stack carries a landing pad and may
+carry a stub that runs at most 1 um beyond the pin's shape, which is enough
+to step past an M6 strap pair (0.67 um) to the nearest free track. Trunk
+wire on M2 to M5 beyond that reach breaks the clock routing rule, and the
+project's clock report counts every such piece on every routed database.
+
+The M7 strap pairs cover 1.18 um of every 5.44 um and the M6 pairs 0.67 um
+of every 5.4 um, both more than a global-route cell (0.57 um). A trunk leg
+that the global router lays in a column of cells under an M7 pair has no
+M7 track there, and on run 11 the detailed router moved 134 such legs of
+over 1.1 um to M5 or M3. Every M6 and M7 guide piece of a trunk net is
+therefore widened by two cells across x and one across y, so that it
+always holds free tracks beside the straps.
 
 7 Timing set-up
 ===============

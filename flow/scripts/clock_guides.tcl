@@ -43,6 +43,7 @@ puts "clock_guides: [dict size $guides] leaf nets take their M2 to M5 guides"
 # ------------------------------------------------------------------------------
 puts "clock_guides: [raise_trunk_guides] trunk guide pieces raised to M6 and M7"
 puts "clock_guides: [pair_trunk_guides] trunk guide pieces copied between M6 and M7"
+puts "clock_guides: [widen_trunk_guides] trunk guide pieces widened beside the straps"
 
 set_routing_layers -signal M2-M7 -clock M6-M7
 save_stage 11_guides

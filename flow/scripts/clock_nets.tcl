@@ -218,3 +218,46 @@ proc raise_trunk_guides {} {
     }
     return $raised
 }
+
+# The M7 straps take 1.18 um of every 5.44 um and the M6 straps 0.67 um of
+# every 5.4 um, wider than a global-route cell. A trunk guide column that
+# lies under a strap pair has no track on its own layer, and on run 11 the
+# router took such legs to M5 or M3 (134 pieces over 1.1 um, nearly all
+# under M7 straps). Every M6 and M7 guide piece of a trunk net grows by two
+# cells across x and one across y, which always reaches a free track beside
+# the straps. Returns the number of pieces widened.
+proc widen_trunk_guides {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set die [$block getDieArea]
+    set widened 0
+    dict for {name class} [clock_net_classes] {
+        set net [$block findNet $name]
+        if {$class ne "trunk" || [$net getWire] ne "NULL"} {
+            continue
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set layer [[$guide getLayer] getName]
+            set via [[$guide getViaLayer] getName]
+            set box [$guide getBox]
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {$layer in {M6 M7}} {
+                set cell [expr {min([$box dx], [$box dy])}]
+                set rect [list [expr {max([$die xMin], [$box xMin] - 2 * $cell)}] \
+                               [expr {max([$die yMin], [$box yMin] - $cell)}] \
+                               [expr {min([$die xMax], [$box xMax] + 2 * $cell)}] \
+                               [expr {min([$die yMax], [$box yMax] + $cell)}]]
+                incr widened
+            }
+            lappend guides [list $layer $via {*}$rect]
+        }
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via x0 y0 x1 y1
+            odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+                [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+    }
+    return $widened
+}

@@ -487,10 +487,131 @@ proc balance_port_registers {} {
 puts "cts: [balance_port_registers] leaf buffers of late port registers fed higher up"
 
 # ------------------------------------------------------------------------------
+# Tree cells clear of the straps
+# ------------------------------------------------------------------------------
+# A trunk pin under an M6 strap pair has no M6 track above it, and two trunk
+# pins under one M7 pair have no M7 track between them. On run 12 the router
+# joined three buffers stacked under an M7 pair with 11 um of M3, and that net
+# reached 81 ps at SS. Every tree cell on a trunk net moves clear of the M7
+# pairs in x and of the M6 pairs in y, by at most a cell width or a few rows.
+# Legalization puts about a fifth of them back under a pair.
+proc strap_bands {layer axis} {
+    set bands {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+                    lappend bands [expr {$axis eq "x" ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}]
+                }
+            }
+        }
+    }
+    set merged {}
+    set margin [ord::microns_to_dbu 0.1]
+    foreach band [lsort -integer -index 0 -unique $bands] {
+        lassign $band low high
+        set low [expr {$low - $margin}]
+        set high [expr {$high + $margin}]
+        if {[llength $merged] && $low <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+        } else {
+            lappend merged [list $low $high]
+        }
+    }
+    return $merged
+}
+
+proc band_hit {low high bands} {
+    foreach band $bands {
+        if {$low < [lindex $band 1] && $high > [lindex $band 0]} {
+            return $band
+        }
+    }
+    return {}
+}
+
+set m6_bands [strap_bands M6 y]
+set m7_bands [strap_bands M7 x]
+set core [$block getCoreArea]
+set site [ord::microns_to_dbu 0.054]
+set row_height [ord::microns_to_dbu 0.27]
+set tree_cells {}
+dict for {name class} [clock_net_classes] {
+    if {$class ne "trunk"} {
+        continue
+    }
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {[tree_cell [$inst getMaster]] || [string match ICG* [[$inst getMaster] getName]]} {
+            lappend tree_cells $inst
+        }
+    }
+}
+set row_orients [dict create]
+foreach row [$block getRows] {
+    dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set moved 0
+foreach inst [lsort -unique $tree_cells] {
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set width [expr {[$box xMax] - [$box xMin]}]
+
+    # New tree cells are not yet on a row, so y starts from the nearest one.
+    set y [expr {[$core yMin] + round(double([$box yMin] - [$core yMin]) / $row_height) * $row_height}]
+    if {![dict exists $row_orients $y]} {
+        continue
+    }
+    set cleared 0
+    set band [band_hit $x [expr {$x + $width}] $m7_bands]
+    if {[llength $band]} {
+        set cleared 1
+        lassign $band low high
+        set left [expr {[$core xMin] + (($low - $width - [$core xMin]) / $site) * $site}]
+        set right [expr {[$core xMin] + (($high - [$core xMin] + $site - 1) / $site) * $site}]
+        if {$right + $width > [$core xMax] || ($left >= [$core xMin] && $x - $left < $right - $x)} {
+            set x $left
+        } else {
+            set x $right
+        }
+    }
+    if {[llength [band_hit $y [expr {$y + $row_height}] $m6_bands]]} {
+        set cleared 1
+        foreach step {1 -1 2 -2 3 -3 4 -4} {
+            set candidate [expr {$y + $step * $row_height}]
+            if {[dict exists $row_orients $candidate] &&
+                ![llength [band_hit $candidate [expr {$candidate + $row_height}] $m6_bands]]} {
+                set y $candidate
+                break
+            }
+        }
+    }
+    if {$x != [$box xMin] || $y != [$box yMin]} {
+        $inst setOrient [dict get $row_orients $y]
+        $inst setLocation $x $y
+    }
+    incr moved $cleared
+}
+puts "cts: [llength [lsort -unique $tree_cells]] tree cells on trunk nets, $moved moved clear of the M6 and M7 straps"
+
+# ------------------------------------------------------------------------------
 # Legalization and reports
 # ------------------------------------------------------------------------------
 detailed_placement
 check_placement -verbose
+
+set covered 0
+foreach inst [lsort -unique $tree_cells] {
+    set box [$inst getBBox]
+    if {[llength [band_hit [$box xMin] [$box xMax] $m7_bands]] ||
+        [llength [band_hit [$box yMin] [$box yMax] $m6_bands]]} {
+        incr covered
+    }
+}
+puts "cts: $covered tree cells on trunk nets still under a strap pair after legalization"
 
 estimate_parasitics -placement
 report_cts
