@@ -248,8 +248,7 @@ The tree builder leaves some trunk nets crowded or long. A trunk net over
 whose loads lie over 50 um away gets a buffer halfway. These passes add
 buffers to some branches only, which made the CRC unit's output registers
 late, so a leaf buffer over 15 ps late at a port register is then fed from
-a higher trunk net through a shared buffer. A shared buffer takes at most
-six leaf buffers, because one with eleven reached 50.5 ps at SS on run 11.
+a higher trunk net through a shared buffer.
 
 A leaf net is a clock net that drives a register or a macro clock pin,
 and every other clock net, clock-gate feeds among them, is a trunk net.
@@ -270,7 +269,9 @@ that the global router lays in a column of cells under an M7 pair has no
 M7 track there, and on run 11 the detailed router moved 134 such legs of
 over 1.1 um to M5 or M3. Every M6 and M7 guide piece of a trunk net is
 therefore widened by two cells across x and one across y, so that it
-always holds free tracks beside the straps.
+always holds free tracks beside the straps. Before legalization, every tree
+cell on a trunk net is moved clear of the M7 pairs in x and of the M6 pairs
+in y, which moves it by at most a cell width or four rows.
 
 7 Timing set-up
 ===============
