@@ -10,79 +10,466 @@ Grodno-TC integration notes
 1 Partition
 ===========
 
-``grodno_tc`` is a hardened partition with one flat level. The chip holds
-two copies, one per 200G line group. Each copy is delivered as the views in
-the following table, all built by ``make views`` from the repository. The
-partition is not yet signed off, so the views describe a layout that still
-has open sign-off items (README, status).
+``grodno_tc`` is a hardened partition with one flat level, built on ASAP7
+for 1.0625 GHz at the SS corner under the long-life set-up. The chip holds
+two copies, one per 200G line group. Its ports and behaviour are specified
+in the Grodno-TC interface specification, and its pipeline, floorplan and
+clock tree in the Grodno-TC implementation plan.
 
-=============  =========================================  =================================
-View           File                                       Use
-=============  =========================================  =================================
-GDS            ``build/views/grodno_tc.gds``              chip assembly
-LEF            ``build/views/grodno_tc.lef``              top-level placement and routing
-Liberty        ``build/views/grodno_tc_<corner>.lib``     top-level timing, one per corner
-Netlist        ``build/views/grodno_tc.v``                top-level netlist and simulation
-SPEF           ``build/views/grodno_tc_<corner>.spef``    flat timing of the top
-SDC            ``constraints/func.sdc``,                  functional and scan shift modes
-               ``constraints/scan_shift.sdc``
-Set-up         ``constraints/long_life.tcl``              long-life derates and limits
-=============  =========================================  =================================
+The figures below come from run 11, the latest complete back end. The
+partition is not yet signed off. In run 11, 8 data pins on one net reach
+85.7 ps at SS against the 75 ps transition limit, and the project's clock
+report finds 168 pieces of clock trunk wire off M6 and M7 and one trunk
+pin at 50.5 ps at SS against 50 ps. The README lists every open item.
 
-2 Outline and pins
+2 Views
+=======
+
+Every view is built from the repository by ``make views``. The views and
+their sources are given in the following table. The Liberty models hold
+the functional mode only.
+
+=========  ================================================  ==========  ============  ============
+View       File                                              Corner      Mode          Stage
+=========  ================================================  ==========  ============  ============
+GDS        ``build/back/final.gds``                          all         all           ``gds``
+LEF        ``build/back/grodno_tc.lef``                      all         all           ``final``
+Liberty    ``build/back/views/grodno_tc_slow.lib``           SS          func          ``views``
+Liberty    ``build/back/views/grodno_tc_fast.lib``           FF          func          ``views``
+Netlist    ``build/back/final.v``                            all         all           ``final``
+SPEF       ``build/back/final_slow.spef``                    SS          all           ``final``
+SPEF       ``build/back/final_fast.spef``                    FF          all           ``final``
+SDC        ``constraints/func.sdc``                          all         func          repository
+SDC        ``constraints/scan_shift.sdc``                    all         scan_shift    repository
+Set-up     ``constraints/long_life.tcl``                     all         both          repository
+=========  ================================================  ==========  ============  ============
+
+The SS corner is 0.63 V and 100 C, and the FF corner 0.77 V and 0 C. The
+``views`` stage places a copy of both SDC files and of the set-up beside
+the Liberty models. The contents of the views in run 11 are as follows.
+
+* The GDS is streamed from the final DEF with the kit's cell layouts. The
+  cells of ``fakeregfile_128x64`` and ``fakeram7_128x64`` are empty,
+  because the kit ships no layout for them.
+* The netlist holds 46,731 logic cells, the eight macros and 244,377 tap
+  and filler cells, and has no supply ports.
+* The kit has one set of extraction rules, so the two SPEF files differ
+  only in their date line.
+* The LEF gives each of the 823 signal pins as one rectangle on its edge,
+  0.024 x 0.216 um on M4 and M5 and 0.032 x 0.216 um on M6 and M7. VDD and
+  VSS are given as 23 M9 straps each.
+* The Liberty model of each corner holds a setup and a hold value for 477
+  inputs, a setup value for the two reset pins, a clock-to-output table for
+  322 outputs, clock-tree arcs on ``clk`` and ``pclk`` and the pin
+  capacitances (section 6).
+
+Note that the LEF of run 11 is written with every occupied layer blocked
+over the bounding box, from the wells up to Pad. Its obstruction therefore
+covers the notch on every layer and M8 and M9 over the whole block, and the
+M8 straps of VDD and VSS appear only as obstruction. The corrected abstract
+blocks M1 to M7 over the die outline alone and gives the M8 and M9 straps
+as the pins of VDD and VSS. Until the final stage writes it, the chip
+takes the notch and M8 and M9 as section 10 gives them, and not as the LEF
+of run 11 does.
+
+3 Outline and pins
 ==================
 
 The die is 199.26 x 99.63 um, 2:1 wide, with its northeast corner notched
-by 69.71 x 39.96 um for the chip's time-of-day and SyncE unit. The die is a
-polygon in the layout database and the LEF, and the notch holds no cell,
-wire or pin of this block. Signals use M1 to M7, and M8 and M9 carry only power. The pin edges
-are given in the following table.
+by 69.714 x 39.96 um for the chip's time-of-day and SyncE unit. The die is
+a polygon in the layout database, with the corners given in the following
+table in um from the lower-left corner.
 
-=================================  ===============================  ==========
-Interface                          Edge                             Layers
-=================================  ===============================  ==========
-Ingress ``in_*``                   west                             M4, M6
-Egress ``out_*``                   east, below the notch            M4, M6
-Time of day ``tod_*``              inner edges of the notch         M4 to M7
-APB, clocks, resets, scan          south                            M5, M7
-=================================  ===============================  ==========
+======  ==========  =========
+Corner  x (um)      y (um)
+======  ==========  =========
+1       0           0
+2       0           99.63
+3       129.546     99.63
+4       129.546     59.67
+5       199.26      59.67
+6       199.26      0
+======  ==========  =========
 
-3 Clocks and resets
+The notch holds no cell, wire or pin of the block. The LEF gives the
+bounding box as the size, because the kit's technology LEF defines no
+overlap layer for a rectilinear outline.
+
+Signal wiring stays on M7 and below, the pins use M4 to M7, and M8 and M9
+carry only power. The pins are given
+in the following table, which ``scripts/pin_table.tcl`` generates from the
+final database of run 11 (``openroad -exit -no_init
+scripts/pin_table.tcl``). A position is the centre of the pin along its
+edge, y on the west, east and vertical notch edges and x on the others.
+
+==================  ====================  ====  ======  ===============  ================
+Edge                Port                  Bits  Layers  Lowest bit (um)  Highest bit (um)
+==================  ====================  ====  ======  ===============  ================
+west                ``in_data[255:0]``    256   M4, M6  2.316            71.312
+west                ``in_ts[79:0]``       80    M4, M6  71.628           93.008
+west                ``in_empty[4:0]``     5     M4, M6  93.276           94.380
+west                ``in_error``          1     M6      94.608
+west                ``in_eop``            1     M4      94.908
+west                ``in_sop``            1     M6      95.184
+west                ``in_valid``          1     M4      95.436
+west                ``in_channel[6:0]``   7     M4, M6  95.696           97.360
+notch, x = 129.546  ``tod_sec[47:0]``     48    M4, M6  62.220           97.104
+notch, y = 59.670   ``tod_nsec[31:0]``    32    M5, M7  143.376          131.868
+east                ``out_data[255:0]``   256   M4, M6  2.268            54.160
+east                ``out_empty[4:0]``    5     M4, M6  54.348           55.164
+east                ``out_error``         1     M6      55.376
+east                ``out_eop``           1     M4      55.596
+east                ``out_sop``           1     M6      55.760
+east                ``out_valid``         1     M4      55.980
+east                ``out_channel[6:0]``  7     M4, M6  56.208           57.424
+south               ``scan_in[15:0]``     16    M5      4.140            190.764
+south               ``scan_out[15:0]``    16    M7      8.080            195.024
+south               ``pclk``              1     M5      67.932
+south               ``presetn``           1     M7      68.304
+south               ``apb_psel``          1     M5      68.700
+south               ``apb_penable``       1     M7      69.072
+south               ``apb_pwrite``        1     M5      69.468
+south               ``apb_paddr[11:0]``   12    M5, M7  74.076           69.840
+south               ``apb_pwdata[31:0]``  32    M5, M7  86.364           74.448
+south               ``apb_prdata[31:0]``  32    M5, M7  98.652           86.736
+south               ``apb_pready``        1     M7      99.024
+south               ``apb_pslverr``       1     M5      99.420
+south               ``scan_en``           1     M5      113.580
+south               ``rst_n``             1     M7      117.584
+south               ``clk``               1     M5      121.548
+south               ``scan_mode``         1     M7      125.520
+==================  ====================  ====  ======  ===============  ================
+
+4 Clocks and resets
 ===================
 
-``clk`` (941 ps) and ``pclk`` (10 ns) are asynchronous in functional mode
-and meet only in the APB bridge, through synchronizers. In scan shift mode
-both run at 10 ns and are timed together. Each reset is asserted
-asynchronously at its pin and synchronized inside, so the clock must run
-while a reset is held. Each reset can be asserted alone.
+``clk`` (941 ps) and ``pclk`` (10 ns) enter on the south edge, on M5 at
+x = 121.548 and x = 67.932 um. They are asynchronous in functional mode and
+meet only in the APB bridge, through synchronizers. In scan shift mode both
+run at 10 ns, in phase, and are timed together. ``rst_n`` and ``presetn``
+enter on M7 at x = 117.584 and x = 68.304 um. Each reset is asserted
+asynchronously at its pin and synchronized inside, so its clock must run
+while the reset is held.
 
-Port budgets count from the mean clock arrival at the port registers, as
-in the following table.
+The insertion delay that the chip sees is given in the following table,
+from the flat timing of run 11 with the long-life derates. It is the
+arrival of the rising clock edge at the register clock pins, the macros
+aside, counted from the edge at the input of the driver that the SDC puts
+on the clock pin (BUFx8 on ``clk``, BUFx4 on ``pclk``). The mean is the
+reference of the port budgets. The clock-tree arcs of the Liberty models
+are written without derates and are given beside it for the rising edge.
 
-===============  ============  =============
-Ports            Input delay   Output delay
-===============  ============  =============
-``in_*``         376 ps        none
-``out_*``        none          470 ps
-``tod_*``        330 ps        none
-``apb_*``        4.5 ns        4.5 ns
-===============  ============  =============
+=========  ======  =========  ========  ===========  =====================
+Clock      Corner  Least      Mean      Greatest     Liberty, min to max
+=========  ======  =========  ========  ===========  =====================
+``clk``    SS      237.7 ps   285.1 ps  363.7 ps     242.1 to 316.9 ps
+``clk``    FF      146.6 ps   176.7 ps  231.3 ps     152.7 to 206.5 ps
+``pclk``   SS      98.6 ps    121.1 ps  138.5 ps     91.3 to 108.7 ps
+``pclk``   FF      59.5 ps    72.7 ps   83.5 ps      56.7 to 67.8 ps
+=========  ======  =========  ========  ===========  =====================
 
-4 Power
+5 Port budgets
+==============
+
+The block was closed with the neighbours' drivers and loads of the SDC.
+Inputs are driven by BUFx4 (``in_*``, ``tod_*``) or BUFx2 (APB, resets,
+scan), ``out_*`` drive 16 fF and the APB and scan outputs 10 fF. Budgets
+count from the mean clock arrival at the port registers (section 4), as in
+the following table. The neighbour's share is the SDC's input or output
+delay, and the block is left the rest of the period less the 28 ps setup
+uncertainty.
+
+==================  ======  ===================  ===================  ===========
+Ports               Clock   Input delay          Output delay         Block
+==================  ======  ===================  ===================  ===========
+``in_*``            clk     376 ps, min 0        none                 537 ps
+``tod_*``           clk     330 ps, min 0        none                 583 ps
+``out_*``           clk     none                 470 ps, min 0        443 ps
+``apb_*``           pclk    4.5 ns, min 0        4.5 ns, min 0        5.47 ns
+``scan_in[7]``      pclk    5.0 ns, min 0        none                 4.97 ns
+other ``scan_in``   clk     470 ps, min 0        none                 443 ps
+``scan_out``        clk     none                 470 ps, min 0        443 ps
+==================  ======  ===================  ===================  ===========
+
+The chain ends carry nothing in functional mode and get half a core period
+on each side, so that they stay timed. ``rst_n`` and ``presetn`` are
+bounded from the pin to their synchronizer by one cycle of their own clock,
+without clock latency and without a hold check.
+
+What the block requires at its pins is given in the following table, from
+the flat timing of run 11 with the long-life derates. An input must arrive
+the setup figure before the capturing edge and hold for the hold figure
+after it. An output changes between the earliest and the latest
+clock-to-output figure after the launching edge. All figures include the
+SDC's clock uncertainty (28 ps setup, 8 ps hold) and count from the clock
+edge at the input of the clock pin's driver, and each is the worst of its
+ports.
+
+====================  ========  ==========  ==========
+Ports                 Figure    SS          FF
+====================  ========  ==========  ==========
+``in_*``              setup     220.9 ps    121.9 ps
+``in_*``              hold      199.9 ps    139.2 ps
+``tod_*``             setup     105.5 ps    23.3 ps
+``tod_*``             hold      189.8 ps    136.3 ps
+APB inputs            setup     160.4 ps    83.4 ps
+APB inputs            hold      47.1 ps     42.9 ps
+``scan_in[7]``        setup     81.9 ps     40.9 ps
+``scan_in[7]``        hold      44.8 ps     39.3 ps
+other ``scan_in``     setup     133.9 ps    27.7 ps
+other ``scan_in``     hold      204.8 ps    141.4 ps
+``out_*``             latest    552.2 ps    322.0 ps
+``out_*``             earliest  386.7 ps    232.2 ps
+APB outputs           latest    320.3 ps    176.5 ps
+APB outputs           earliest  198.8 ps    112.2 ps
+``scan_out``          latest    530.2 ps    309.2 ps
+``scan_out``          earliest  360.9 ps    210.5 ps
+====================  ========  ==========  ==========
+
+6 Timing abstract
+=================
+
+6.1 Model
+---------
+
+The Liberty model of each corner is written by ``write_timing_model`` in
+the ``views`` stage, from the final database and the SPEF of its corner, in
+a session with that corner alone. It is written from a copy of the
+functional SDC without ``set_driving_cell``, because the writer counts the
+clock pin's driver into every arc and the chip adds its own. The model
+holds one scalar setup and hold value for each input and transition,
+against ``clk`` or ``pclk``, and one clock-to-output table for each output
+against its load.
+
+The writer sets the session's derates aside, so its setup and hold values
+are those of the bare kit. At the chip the long-life set-up derates the
+model's clock-to-output arcs like those of any cell, but it derates no setup
+or hold value. The ``views`` stage therefore moves each setup and hold
+value by what the long-life set-up adds to it, measured on the flat block,
+and leaves the clock-to-output tables without derates. It also gives VDD
+and VSS as supply pins. The models of run 11 were written before this
+step, so their setup and hold values lack the derates and their VDD and VSS
+are signal inputs.
+
+The model has the following limits, which the chip must allow for.
+
+* Each output has one clock-to-output table, taken from its latest path.
+  The chip derates it by 0.95 for the earliest change, while the flat
+  block's earliest change comes by a faster path and with its clock cells
+  at 0.92, so the model gives the earliest change up to 27.9 ps late at SS
+  and 18.1 ps late at FF (run 11). The
+  chip adds 30 ps of hold margin on paths launched at the block's outputs,
+  or times them with the flat netlist.
+* The arcs take a sharp edge at ``clk`` and ``pclk``. With the SDC's
+  drivers the flat block's outputs are up to 6.7 ps later on ``clk`` and
+  10.7 ps later on ``pclk`` at SS.
+* ``scan_en`` and ``scan_mode`` have no arcs, because they are constant in
+  functional mode. Scan shift is timed with the flat netlist, its SPEF and
+  ``constraints/scan_shift.sdc``.
+* ``rst_n`` and ``presetn`` have a setup arc against their clock pin that
+  counts the tree latency, in place of the block's one-cycle bound from the
+  pin. The chip bounds these pins by its own reset constraints.
+* Nine bits of ``in_ts`` and nine of ``tod_sec`` (79 to 71 and 47 to 39)
+  have no arc, because the block does not read them.
+
+6.2 Check against flat timing
+-----------------------------
+
+``make abstract_check`` runs ``scripts/abstract_check.sh``, which compares
+the model with the flat block at SS and at FF, one corner a session. One
+session times the final netlist with its SPEF and the functional SDC. The
+other times a wrapper that instantiates ``grodno_tc`` from the LEF and the
+Liberty model, under the clocks, uncertainty, drivers, loads and long-life
+set-up of the functional SDC, with each port on the clock of its model
+arcs. For every port and transition both sessions give the latest arrival
+that meets setup and the earliest that meets hold at an input, and the
+latest and earliest arrival at an output. These are port requirements, so
+the budgets do not enter them. The check fails when a figure differs by
+more than the tolerance of the following table, when a figure is found in
+one session only, when a port is on different clocks in the two, or when a
+session stops, as it does on a SPEF that does not fit the netlist.
+
+=========================  ===============================
+Figure                     Tolerance
+=========================  ===============================
+Setup                      1% of the port clock's period
+Latest clock-to-output     1% of the port clock's period
+Hold                       8 ps
+Earliest clock-to-output   30 ps
+=========================  ===============================
+
+A setup or latest-output error takes its share of the cycle. 1% of the
+period is 9.4 ps on ``clk``, a third of the setup uncertainty that the
+boundary carries, and 100 ps on ``pclk``, against APB budgets of 4.5 ns. A
+hold error has no cycle to scale with, so it is held to the 8 ps hold
+uncertainty. The earliest clock-to-output is held to the 30 ps hold margin
+that the chip adds at the block's outputs (section 6.1). The reset pins are
+reported and not judged.
+
+The results of run 11 are given in the following table as the worst
+difference of each group in ps, positive where the model promises the chip
+more than the flat block gives. The models as built in run 11 fail,
+because their setup and hold values lack the long-life derates. The models
+rebuilt by the current ``views`` stage from the final database and SPEF of
+run 11 pass at both corners.
+
+=========  ========================  ==========  ==========  ==========  ==========
+Group      Figure                    Built, SS   Built, FF   Rebuilt,    Rebuilt,
+                                                             SS          FF
+=========  ========================  ==========  ==========  ==========  ==========
+``in``     setup                     +45.3       +25.5       +3.0        +2.6
+``in``     hold                      +40.7       +20.5       +2.9        -1.7
+``tod``    setup                     +48.5       +27.2       +1.0        +2.0
+``tod``    hold                      +43.1       +21.6       +2.9        -1.1
+``out``    latest clock-to-output    +6.7        -1.5        +6.7        -1.5
+``out``    earliest clock-to-output  +27.9       +18.1       +27.9       +18.1
+``apb``    setup                     +25.3       +11.0       -1.9        -0.5
+``apb``    hold                      +24.3       +12.2       +6.9        +2.6
+``apb``    latest clock-to-output    +10.7       +5.6        +10.7       +5.6
+``apb``    earliest clock-to-output  +11.9       +6.2        +11.9       +6.2
+``scan``   setup                     +53.5       +29.9       +3.2        +2.7
+``scan``   hold                      +48.0       +24.3       +6.9        +2.6
+``scan``   latest clock-to-output    +5.0        -1.5        +5.0        -1.5
+``scan``   earliest clock-to-output  +25.1       +16.4       +25.1       +16.4
+=========  ========================  ==========  ==========  ==========  ==========
+
+7 Long-life set-up
+==================
+
+7.1 Set-up
+----------
+
+The line cards are qualified for 15 years in outdoor cabinets, and the
+block owner's Grodno-TC requirements, section "Long-life grade", asks for a
+set-up that is made by script from the installed kit and only tightens it.
+``constraints/long_life.tcl`` is that script. Both mode SDCs source it, and
+it applies the derates and limits of the following table. The kit's own
+values are those of the installed ASAP7 Liberty and platform, whose
+Liberty carries no derate.
+
+===============================  ============  ===================  ==========================================
+Item                             Set-up        Kit                  Requirement
+===============================  ============  ===================  ==========================================
+Cell delay, late                 1.10          1.0                  5% OCV (sign-off command), and 5% for
+                                                                    end-of-life aging (Long-life grade, setup)
+Cell delay, early                0.95          1.0                  5% OCV (sign-off command)
+Clock-network cell delay, late   1.10          1.0                  as cells, which covers OCV and the 3%
+                                                                    hold spread (1.08)
+Clock-network cell delay, early  0.92          1.0                  5% OCV (sign-off command), and 3% for
+                                                                    gated branches (Long-life grade, hold)
+Net delay, late and early        1.05, 0.95    1.0                  5% OCV (sign-off command)
+Macro delay, late and early      1.20, 0.85    1.0                  10% beyond the cells on a typical-only
+                                                                    view (sign-off command)
+Max transition, data             75 ps         320 ps, macros       Long-life grade, at every corner
+                                               227 ps
+Max transition, clock            50 ps         320 ps, macros       Long-life grade, at every corner
+                                               227 ps
+===============================  ============  ===================  ==========================================
+
+The 5% OCV and the 10% on instances with only a typical view are the
+least that the sign-off command accepts in an SDC, as its timing help
+states for its ``sdc`` check. OpenSTA applies one derate set to setup and
+hold alike, so each point takes the tighter of the two requirements. The
+kit's own transition limits stay in force beside those of the set-up.
+
+The clock routing of the Long-life grade (trunk nets on M6 and M7, leaf
+nets on M2 to M5) is made by the flow's clock routing and not by the
+script, where the kit's platform routes clocks on M4 to M7. It is
+measured by the project's clock report, which fails on run 11 (section 1).
+
+7.2 Use at the chip
+-------------------
+
+The chip applies the script at the top as it stands. The standard cells'
+Liberty is read first, so that the session keeps their ps units, then the
+macros' Liberty and the model of the block. The script is sourced after
+the clocks are made. Its global derates reach the model's clock-to-output
+arcs, which need them, and no setup or hold value of the model, which
+already carries them. No further derate is put on the block's instance.
+
+The script stops a session in two cases.
+
+* The session's time unit is not ps, as when the macros' Liberty (ns) is
+  read before the standard cells. Every figure of the script is in ps.
+* No memory cell is loaded, because the macro derate on an empty list
+  would derate the whole design.
+
+OpenSTA applies the 50 ps ``-clock_path`` limit only to ideal clocks, so
+with propagated clocks it holds clock nets to 75 ps. The chip checks its
+clock transitions against 50 ps by its own means.
+
+8 Power
 =======
 
 The grid is fed on M9 at the chip's bump sites, taken on a 40 um pitch with
 VDD at (15 + 40i, 15 + 40j) um and VSS offset by half a pitch in both axes.
-The M8 and M9 straps of each net pass through its bump sites. The block's
-own static drop must be added to the chip's, since the two add, so the
-chip's share of the 2% budget is what the block leaves. The workload run
-of the first routed layout gave 80.3 mW at the typical corner, 55 mW of it
-in the macros (2.5 mW each added to their Liberty power).
+The bumps over the notch belong to the time-of-day unit. Each net has
+vertical M9 straps and horizontal M8 straps, 1.6 um wide on an 8 um pitch,
+and each M9 strap of a net passes under its bump sites. The sign-off's drop
+analysis of run 11 feeds VDD at 57 points and VSS at 39 points under the
+bumps.
 
-5 Test
+The static drop of run 11 is given in the following table. It was found
+at the typical corner (0.7 V) on the workload run, 84.5 mW, with 2.5 mW
+added to each macro's Liberty power. The block's drop adds to the chip's,
+so the chip keeps its own share below what the block leaves of the 2%
+budget of each rail.
+
+=====  =====  ======================================================  ============  ==============
+Rail   Drop   Worst point                                             Share of 2%   Left to chip
+=====  =====  ======================================================  ============  ==============
+VDD    1.25%  ``u_context.u_carry_ram0.u_ram`` at (35.0, 81.9) um     62%           0.75%, 5.3 mV
+VSS    1.01%  ``u_context.u_regen_ram.u_ram`` at (165.6, 41.5) um     50%           0.99%, 6.9 mV
+=====  =====  ======================================================  ============  ==============
+
+Of the 84.5 mW, 55.0 mW is in the macros, 8.6 mW in the clock network and
+1.1 mW leakage.
+
+9 Test
 ======
 
-The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz
-with ``scan_en`` and ``scan_mode`` high. Each chain holds 339 or 340
-flip-flops, and ``scan_out`` carries the chain's last flip-flop in every
-mode. The macros are not on the chains.
+The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
+6 hold 340 flip-flops and chains 7 to 15 hold 339 (run 11). Chain 7 starts
+on the ``pclk`` flip-flops and passes to the ``clk`` flip-flops through the
+lockup latch ``scan_lockup_7``, so ``scan_in[7]`` is timed against
+``pclk``. ``scan_out`` carries the last flip-flop of its chain in every
+mode. The macros are not on the chains, and their writes are blocked while
+``scan_en`` is high.
+
+The chains shift at 100 MHz with ``scan_en``, ``scan_mode``, ``rst_n`` and
+``presetn`` held high and ``clk`` and ``pclk`` in phase from the tester,
+which drives ``scan_in`` and strobes ``scan_out`` at mid-period. With
+``scan_mode`` high the resets act directly, so a reset during shift clears
+the chains. In functional mode the chip ties ``scan_en`` and ``scan_mode``
+low.
+
+10 Keep-outs
+============
+
+The chip must respect the following keep-outs.
+
+* No chip wire runs on M1 to M7 over the block's outline.
+* M8 and M9 over the block hold the block's supply straps. Chip wiring on
+  these layers over the block is limited to its own supply mesh on the
+  same straps.
+* The notch belongs to the chip, and the block has no geometry in it on
+  any layer (section 2 for the LEF of run 11).
+* Each pin is reached from outside the outline on its own layer, the
+  time-of-day pins from within the notch.
+
+11 Estimates
+============
+
+The kit's SRAM macros have only a typical Liberty view (0.7 V, 25 C), which
+is read at every corner with the macro derates of section 7. The following
+figures rest on it and are therefore estimates.
+
+* The block's internal slack, +7.8 ps setup at SS and +9.7 ps hold at FF
+  in run 11, which includes paths to and from the macros.
+* The power of section 8, 55.0 mW of which is the macros' Liberty power
+  and the 2.5 mW added to each, and the static drop computed from it.
+
+In the flat timing of run 11 at SS, the worst setup and hold path of every
+port neither starts nor ends at a macro nor passes through one, so the
+port figures of sections 5 and 6 do not rest on the macros at that corner.
+The FF corner was not examined for this.

@@ -18,6 +18,52 @@ write_def $back_dir/final.def
 write_verilog $back_dir/final.v
 write_abstract_lef -bloat_occupied_layers $back_dir/grodno_tc.lef
 
+# The writer blocks every occupied layer over the bounding box, the notch and
+# M8 and M9 included, and gives VDD and VSS on M9 only. The obstruction is
+# drawn again on M1 to M7 as the die outline, and the M8 and M9 straps become
+# the supply pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set outline [[$block getDieAreaPolygon] getPoints]
+set polygon {}
+for {set index 0} {$index < [$outline size] - 1} {incr index} {
+    set point [$outline get $index]
+    lappend polygon [expr {[$point getX] / double($dbu)}] [expr {[$point getY] / double($dbu)}]
+}
+set obstruction "  OBS\n"
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    append obstruction "    LAYER $layer ;\n      POLYGON $polygon ;\n"
+}
+append obstruction "  END\n"
+
+set stream [open $back_dir/grodno_tc.lef]
+set lef [read $stream]
+close $stream
+if {![regsub {  OBS\n.*?\n  END\n} $lef $obstruction lef]} {
+    error "final: no obstruction in $back_dir/grodno_tc.lef"
+}
+foreach net {VDD VSS} {
+    set port ""
+    foreach layer {M8 M9} {
+        append port "      LAYER $layer ;\n"
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer} {
+                    append port [format "        RECT %.3f %.3f %.3f %.3f ;\n" \
+                        [expr {[$wire xMin] / double($dbu)}] [expr {[$wire yMin] / double($dbu)}] \
+                        [expr {[$wire xMax] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
+                }
+            }
+        }
+    }
+    if {![regsub "(  PIN $net\n.*?    PORT\n).*?(    END\n  END $net\n)" $lef "\\1$port\\2" lef]} {
+        error "final: no $net pin in $back_dir/grodno_tc.lef"
+    }
+}
+set stream [open $back_dir/grodno_tc.lef w]
+puts -nonewline $stream $lef
+close $stream
+
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
