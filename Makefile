@@ -35,9 +35,16 @@ scan_flush: final
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-# Every level from a clean checkout to GDS, then the command and own scripts
-signoff: views clock_report scan_flush reset_x gate_activity
-	signoff run $(CONFIG) --out build/signoff/grodno_tc
+# Every level from a clean checkout to GDS, then the command and the own
+# checks, each run to its end with its log in build/signoff
+signoff: views
+	BACK_DIR=$(BACK_DIR) BACK_THREADS=$(BACK_THREADS) THREADS=$(THREADS) scripts/signoff_all.sh
+
+# Liberty abstract against the flat block's timing at SS and FF
+.PHONY: abstract_check
+abstract_check: views
+	ABSTRACT_DIR=$(BACK_DIR) ABSTRACT_VIEWS=$(BACK_VIEWS) BACK_THREADS=$(BACK_THREADS) \
+	    scripts/abstract_check.sh
 
 # ------------------------------------------------------------------------------
 # Pictures
