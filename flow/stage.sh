@@ -67,6 +67,13 @@ if [ $fresh = 1 ]; then
   exit 0
 fi
 
+# A dry run of make still runs this script, since its recipe calls make. It
+# must then leave the stage's log, time and key alone.
+if [[ "${MAKEFLAGS:-}" =~ ^[A-Za-z]*n ]]; then
+  echo "stage $name: would run $*"
+  exit 0
+fi
+
 # Run
 rm -f "$dir/$name.key"
 echo "stage $name: running, log in $dir/$name.log"
