@@ -29,6 +29,7 @@ No.  Run                         Stage        WNS      TNS       Hold    Overflo
 9    small clusters, R18 RTL     sign-off     +5.3     0         +9.7    0         0      6,709        7714d29
 10   long trunk nets repeated    ECO (fails)  +7.8     0         +8.8    0         0      n/a          8714468
 11   port registers balanced     sign-off     +7.8     0         +9.7    0         0      6,717        500e409
+12   trunk guides widened        ECO          +5.4     0         +4.8    0         0      n/a          9da30ed
 ===  ==========================  ===========  =======  ========  ======  ========  =====  ===========  =========
 
 2 Records
@@ -283,11 +284,14 @@ sign-off as routed, with its 8 slew misses unrepaired:
           fail pending/*: nothing fails under the pending row grodno_tc:clocks: remove the row
 
 Every other check passed. The stale clocks row was then removed, which
-leaves the open electrical item as the run's only miss. The 8 pins are the loads of one INVx1
-(_44884_) that meets the limit on the global route's estimates. The
-team's clock report on run 11 failed at SS on 168 trunk pieces off M6 and
-M7 (886 of 6,938 um, mostly M5 hops of under 5 um beside the M6 straps)
-and on one trunk pin at 50.5 ps, and at FF on the same pieces only. The
+leaves the open electrical item as the run's only miss. The 8 pins are
+the inverter _44884_ and its loads. That inverter is driven by scan_mode,
+which case analysis holds constant in both modes, so repair_design passed
+the net by, and the global route's own report already gave it 95.4 ps
+(the run 12 record has the cause and the fix). The team's clock report on
+run 11 failed at SS on 168 trunk pieces off M6 and M7 (886 of 6,938 um,
+nearly all of the longer ones vertical legs under an M7 strap pair) and on
+one trunk pin at 50.5 ps, and at FF on the same pieces only. The
 scan flush of the routed netlist and the four-state reset simulation
 passed.
 
@@ -305,5 +309,86 @@ Register arrival spread at SS (ps)  101         68
 Trunk pieces off M6 and M7          224         168
 Power on the workload (mW)          84.4        84.5
 Wire (mm)                           279         280
+==================================  ==========  ==========
+
+
+Run 12 (flow at commit 9da30ed with the shared port buffers split in
+sixes, in build/back12 from run 11's placement) tested three fixes. Its
+own stage reports gave the causes of run 11's misses. The eight slow pins
+belong to the inverter of scan_mode, which both modes hold constant by
+case analysis, so repair_design never touched the net. A session on run
+11's global route gave 96.6 ps on repair in the mode and 19.1 ps once the
+case analysis was lifted. Slew is now repaired once in the mode and once
+with its case analysis lifted. The pin-by-pin slews of run 12 at global
+route and on the first extraction are compared by ``make slew_estimate``:
+
+::
+
+  Estimate (ps)       Pins   Median      99%    99.9%      Max  Worst extracted
+  45 to 55           13427    0.974    1.139    1.210    1.794          81.1 ps
+  55 to 60            2204    0.957    1.144    1.188    1.203          70.3 ps
+  60 to 65              58    0.956    1.100    1.100    1.100          71.3 ps
+
+A data pin estimated within 20% of the limit came out at most 1.20 times
+its estimate, so the 20% margin at global route stays. The pins over
+75 ps once extracted were already over it at global route (hold-buffer
+chains at 83 to 88 ps and one net at 108 ps that setup repair had
+unbuffered), apart from three clock pins. Slew and hold are now repaired a
+second time at the end of global route.
+
+Nearly all of run 11's longer trunk pieces off M6 and M7 were vertical
+legs in a column of global-route cells under an M7 strap pair (1.18 um of
+every 5.44 um, against a 0.57 um cell), where the router found no M7 track
+and fell back to M5 or M3. Run 12's trunk guides are widened by two cells
+across x and one across y. On the routed database the pieces fell from 168
+to 107 and the M5 trunk wire from 370 to 156 um, but splitting the shared
+port buffers put three BUFx16f stacked under one M7 pair 74 um from their
+driver, and the router joined them with 11 um of M3:
+
+::
+
+  Clock wire off its layers beyond pin access: 107 pieces
+    trunk  M3       6.31 um  clknet_4_15__leaf_u_crc_regen.gclk
+  clock     81.1 ps  limit  50.0 ps  BROKEN  clkbuf_repeat14863/A
+
+The split was taken back, and tree cells on trunk nets are now moved clear
+of the strap pairs before legalization.
+
+The route was clean in 33 minutes. Extraction gave setup +2.3 ps and hold
+-2.5 ps, and the ECO round repaired 51 nets and routed every signal net
+again around the clock wires, with no violation, giving setup +4.1 ps and
+hold +3.8 ps. On run 11's routed database the same round had routed clean
+in 34 minutes, where the stage's former route of the touched nets alone
+had started from 292 violations and stopped on a pin that no new cell
+stood near:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 189.
+  [ERROR DRT-1231] Pin u_residence.s5_sum\[63\]$_DFF_P_/SI does not have access point
+
+Which step of the incremental route loses that pin's access point was not
+found. The ECO stage now gives up the incremental route, not the round.
+
+The second ECO round repaired two more slew nets and one hold endpoint,
+routed again with no violation, and left setup +5.4 ps at SS and hold
++4.8 ps at FF, with the three clock pins of the split still at 81 ps.
+The stage's runner script was edited while it waited on the round, so it
+stopped at its end without writing its key, and the final stage and views
+were run by hand on build/back12 to try the new LEF and Liberty scripts.
+Run 12 did not go to the sign-off command.
+
+The following table compares run 12 with run 11.
+
+==================================  ==========  ==========
+Figure                              Run 11      Run 12
+==================================  ==========  ==========
+Setup at SS after the ECO (ps)      +7.8        +5.4
+Hold at FF after the ECO (ps)       +9.7        +4.8
+Data pins over 75 ps at SS          8           0
+Worst clock pin at SS (ps)          50.5        81.2
+Trunk pieces off M6 and M7          168         107
+Trunk wire on M5 (um)               370         156
+ECO round                           dropped     completed
 ==================================  ==========  ==========
 
