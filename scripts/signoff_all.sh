@@ -5,7 +5,8 @@
 # usage: scripts/signoff_all.sh [-o OUT] [CHECK]...
 # BACK_DIR (default build/back) names the back end, and OUT (default
 # build/signoff) takes a log and a result line for each check. The sign-off
-# command reads $SIGNOFF_CONFIG (default signoff/grodno_tc.toml).
+# command reads $SIGNOFF_CONFIG (default signoff/grodno_tc.toml), and with
+# SIGNOFF_RECORD set it writes its figures to runs/signoff.csv.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -70,7 +71,7 @@ for name in "${checks[@]}"; do
       fi
       verdict='^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)'
       limit=7200
-      command=(signoff run "$config" -j "$signoff_cores" --out "$out/grodno_tc")
+      command=(signoff run "$config" -j "$signoff_cores" ${SIGNOFF_RECORD:+--record} --out "$out/grodno_tc")
       ;;
     clock_slow|clock_fast)
       corner=${name#clock_}
