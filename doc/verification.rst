@@ -64,13 +64,15 @@ seeds)              and 72 bytes), frames that end short, straddling predicted F
 ==================  ======================================================================  ======
 
 The eleven runs take 1.5 s of simulation on the RTL. The workload run
-measures 272.05 Gb/s, and every run measures a latency of 11 cycles.
+measures 272.05 Gb/s, and every run measures a latency of 11 cycles
+(run 13).
 
 3 Coverage and mutants
 ======================
 
-The figures from the sign-off command's function groups are given in the
-following table.
+The figures from the sign-off command's function groups in the closing run
+(run 13, ``make signoff`` at commit 23fbac8) are given in the following
+table. The same figures were read in run 11.
 
 ==============================  =========================  =====================
 Check                           Result                     Limit

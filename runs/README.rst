@@ -30,6 +30,7 @@ No.  Run                         Stage        WNS      TNS       Hold    Overflo
 10   long trunk nets repeated    ECO (fails)  +7.8     0         +8.8    0         0      n/a          8714468
 11   port registers balanced     sign-off     +7.8     0         +9.7    0         0      6,717        500e409
 12   trunk guides widened        ECO          +5.4     0         +4.8    0         0      n/a          9da30ed
+13   clean make signoff          sign-off     +3.2     0         +9.0    0         0      6,723        fb13d8e
 ===  ==========================  ===========  =======  ========  ======  ========  =====  ===========  =========
 
 2 Records
@@ -390,5 +391,117 @@ Worst clock pin at SS (ps)          50.5        81.2
 Trunk pieces off M6 and M7          168         107
 Trunk wire on M5 (um)               370         156
 ECO round                           dropped     completed
+==================================  ==========  ==========
+
+Run 13 is the closing run. ``make signoff`` from a clean checkout of
+commit fb13d8e, with build/ linked to an empty folder, built every stage
+with the fixes of run 12 and the tree cells moved clear of the strap pairs
+(stage times 8 minutes for synthesis and placement, 81 minutes from the
+tree to the views). Global route ended at setup -9.7 ps on three loop B
+endpoints after the second slew and hold pass, and extraction gave +2.0 ps
+with hold +8.5 ps and four data pins at 78 to 79 ps. The first ECO round
+repaired them and routed every signal net again with no violation, and the
+second round found nothing to repair. The slew estimate of this run was
+less kind than run 12's: in the 55 to 60 ps band one pin in a thousand came
+out 1.36 times its estimate, so the 20% margin at global route left those
+four pins to the ECO.
+
+The sign-off command first gave SIGNOFF FAIL on one line only:
+
+::
+
+  FAIL  electrical   13 of 14 items passed, 84 s
+          fail pending/*: nothing fails under the pending row grodno_tc:electrical: remove the row
+
+The row was removed at commit 23fbac8, and ``make signoff`` there found
+every stage up to date and gave
+
+::
+
+  SIGNOFF PASS grodno_tc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's clock report fails at both corners (``runs/run13_signoff.txt``):
+
+::
+
+  Clock wire off its layers beyond pin access: 159 pieces
+  clock     57.0 ps  limit  50.0 ps  BROKEN  clkbuf_macro_u_context_u_regen_ram_u_ram_rclk14847/A
+  clock     54.5 ps  limit  50.0 ps  BROKEN  clkbuf_port14873/A
+
+On the routed database before the ECO, the same report found 98 pieces
+and a worst clock pin of 55.9 ps, so the ECO's reroute of every signal net
+moved trunk wires too. About a fifth of the tree cells on trunk nets still
+lie under a strap pair after legalization, and the longest pieces join
+buffers stacked under one M7 pair. The trunk layer rule therefore stays
+open after three attempts. The next step would be to give the ECO's clock
+nets the widened guides as well, and to hold the tree cells clear of the
+strap pairs through legalization.
+
+The worst paths of run 13 are given below (``scripts/worst_paths.tcl``).
+Cells counts every cell stage of the data path, buffers included.
+
+::
+
+  Setup, func mode, SS corner, 0 endpoints unconstrained
+    Rank  Slack ps Cells  Buf  Class                      Start                                          End
+    1          3.2    18    5  loop B                     u_crc_regen.s9_regen_state[33]$_DFF_P_/QN      u_crc_regen.s9_end_partial[2]$_DFF_P_/D
+    2          4.4    19    6  loop B                     u_crc_regen.s9_regen_state[33]$_DFF_P_/QN      u_crc_regen.s9_end_partial[18]$_DFF_P_/D
+    3          5.9    18    5  loop B                     u_crc_regen.s9_regen_state[33]$_DFF_P_/QN      u_crc_regen.s9_end_partial[14]$_DFF_P_/D
+    4          7.0    18    5  loop B                     u_crc_regen.s9_regen_state[33]$_DFF_P_/QN      u_crc_regen.s9_end_partial[31]$_DFF_P_/D
+    5         14.4    19    6  loop B                     u_crc_regen.s9_regen_state[33]$_DFF_P_/QN      u_crc_regen.s9_end_partial[26]$_DFF_P_/D
+
+  Setup, scan_shift mode, SS corner, 5444 endpoints unconstrained
+    Rank  Slack ps Cells  Buf  Class                      Start                                          End
+    1        781.8     2    1  other: max-delay bound     u_apb.request_flag$_SDFF_PN0_/QN               u_apb.u_request_sync.sync_stage1$_SDFF_PN0_/D
+    2        810.5     1    0  other: max-delay bound     u_apb.request_wdata[31]$_DFF_P_/QN             u_apb.acc_wdata[31]$_DFF_P_/D
+    3        812.0     1    0  other: max-delay bound     u_apb.request_addr[3]$_DFF_P_/QN               u_apb.acc_addr[3]$_DFF_P_/D
+    4        813.1     1    0  other: max-delay bound     u_apb.request_wdata[19]$_DFF_P_/QN             u_apb.acc_wdata[19]$_DFF_P_/D
+    5        813.6     1    0  other: max-delay bound     u_apb.request_wdata[0]$_DFF_P_/QN              u_apb.acc_wdata[0]$_DFF_P_/D
+
+  Hold, func mode, FF corner, 0 endpoints unconstrained
+    Rank  Slack ps Cells  Buf  Class                      Start                                          End
+    1          5.9     3    3  port budget                scan_in[6]                                     u_apb.acc_addr[7]$_DFF_P_/SI
+    2          6.8     3    3  port budget                tod_nsec[2]                                    u_residence.s4_tod_nsec[2]$_DFF_P_/D
+    3          6.9     2    2  port budget                scan_in[5]                                     u_counters.channel_written[66]$_SDFFE_PN0P_/SI
+    4          7.7     2    2  port budget                in_data[17]                                    u_ingress.s1_data[17]$_DFF_P_/D
+    5          8.6     2    2  port budget                in_data[2]                                     u_ingress.s1_data[2]$_DFF_P_/D
+
+  Hold, scan_shift mode, FF corner, 5444 endpoints unconstrained
+    Rank  Slack ps Cells  Buf  Class                      Start                                          End
+    1          8.9     1    1  other: scan chain          u_crc_regen.s10_data[90]$_DFF_P_/QN            u_crc_regen.out_data[207]$_SDFF_PP0_/SI
+    2          9.0     1    0  other: u_crc_regen.out_channel u_crc_regen.ev_channel[6]$_DFF_P_/QN           u_crc_regen.out_channel[6]$_SDFF_PP0_/D
+    3          9.6     3    2  other: u_crc_regen S9      u_crc_regen.s9_data[243]$_DFF_P_/QN            u_crc_regen.s10_data[243]$_DFF_P_/D
+    4         10.1     1    1  other: scan chain          u_ingress.s1_channel[0]$_DFF_P_/QN             u_residence.s3_offset[94]$_DFF_P_/SI
+    5         10.1     1    0  other: u_crc_regen.out_channel u_crc_regen.ev_channel[2]$_DFF_P_/QN           u_crc_regen.out_channel[2]$_SDFF_PP0_/D
+
+Setup in functional mode is limited by loop B: the regenerate state
+register s9_regen_state[33] feeds the end-partial terms through 18 or 19
+cell stages, five or six of them buffers. Hold in functional mode is
+limited by the port budgets, with input paths of two or three buffers
+from scan_in, tod_nsec and in_data against their minimum input delays.
+In scan shift mode the worst setup paths are the max-delay bounds of the
+APB crossing, and hold is limited by single-stage scan chain and register
+paths in the CRC unit. No section's worst path touches a macro. The
+scan_shift sections time the paths behind the clock gates with scan_en
+free, so 5,444 endpoints stay untimed in that session, and the sign-off
+command times scan shift in full.
+
+The following table compares run 13 with run 11.
+
+==================================  ==========  ==========
+Figure                              Run 11      Run 13
+==================================  ==========  ==========
+Sign-off verdict                    FAIL        PASS
+Setup at SS (ps)                    +7.8        +3.2
+Hold at FF (ps)                     +9.7        +9.0
+Data pins over 75 ps at SS          8           0
+Worst clock pin at SS (ps)          50.5        57.0
+Port register skew at SS (ps)       30.5        34.8
+Register arrival spread at SS (ps)  68          74.4
+Trunk pieces off M6 and M7          168         159
+Trunk wire on M2 to M5 (um)         886         661
+ECO round                           dropped     completed
+Power on the workload (mW)          84.5        84.5
+Wire (mm)                           280         279
 ==================================  ==========  ==========
 

@@ -10,61 +10,64 @@ every frame that arrives bad. The block is one flat hardened partition,
 `grodno_tc`, on ASAP7 at the SS corner (0.63 V, 100 C) under the long-life
 set-up.
 
-![Run 11 layout: standard cells coloured by unit, SRAM macros and the notched outline](runs/grodno_tc_layout.png)
+![Run 13 layout: standard cells coloured by unit, SRAM macros and the notched outline](runs/grodno_tc_layout.png)
 
-The picture is drawn by `make layout_png` from the final database of run 11.
+The picture is drawn by `make layout_png` from the final database of run 13.
 Flops are coloured by the unit in their names, and every other cell takes the
 unit of the flops or macros nearest to it in the netlist. Clock tree cells are
 black, and the M8 and M9 straps are shown faintly.
 
-**Status: not signed off.** Run 11, built by the flow at commit 500e409
-from the RTL of commit a384297 (review finding R18), went through GDS and
-the whole sign-off command. It passed 26 checks, `clocks` among them
-(clock slew at TT, and port registers within 30.5 ps of their mean against
-47 ps), with setup +7.8 ps at SS, hold +9.7 ps at FF, static drop, DRC,
-LVS, equivalence and gate simulation. The open `electrical` item holds 8
-data pins at 85.7 ps against 75 ps, all on the net of one INVx1, because
-the ECO round that would repair them stopped on a pin without an access
-point and was dropped. Its verdict was SIGNOFF FAIL only because the
-`clocks` row of the open items had become stale. That row has since been
-removed, and a rerun of the two groups on the same database then gave
-`clocks` PASS (16 of 16) and `electrical` OPEN. The project's clock
-report still fails on trunk wire off M6 and M7 and on one trunk pin at
-50.5 ps at SS. The open items are listed below and in `signoff/pending`.
-The table below gives each target with the latest measured figure and the
-run that made it. Runs are described in `runs/README.rst`.
+**Release 1.0 is commit 23fbac8. The block passes the sign-off command
+(SIGNOFF PASS) but is not signed off**, because the project's own
+clock-layer report fails. Run 13 built every stage with `make signoff` from
+a clean checkout of commit fb13d8e (build/ linked to an empty folder). At
+commit 23fbac8, which changed only the open items, the runner's recording
+switch and documents, `make signoff` found every stage up to date and gave
+`SIGNOFF PASS grodno_tc: 28 passed`, with setup +3.2 ps at SS and hold
++9.0 ps at FF under the long-life set-up, no pin over a transition limit,
+and DRC, LVS, equivalence, gate simulation, static drop, coverage and
+mutants passing. Of the own checks, scan flush, four-state reset,
+clock-gate activity, the target check and the worst-path report pass, and
+the clock-layer report fails at SS and FF: 159 pieces of trunk wire lie off
+M6 and M7, and the worst clock pin is at 57.0 ps at SS and 54.5 ps at FF
+against 50 ps. Three attempts have not closed it (see Open items). The
+table below gives each target with its figure and the run that made it.
+Runs are described in `runs/README.rst`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS/TT/FF, long-life derates | 0 ps or more | +7.8 ps, func at SS | run 11, sign-off |
-| Hold, every mode and corner | 0 ps or more | +9.7 ps (FF) | run 11, sign-off |
-| Throughput | 272 Gb/s | 272.05 Gb/s | run 11, sign-off bench |
-| Input-to-output latency | at most 12 cycles, fixed | 11 cycles in every run | run 11, sign-off bench |
-| Max transition, data | 75 ps | 8 pins over at SS, 85.7 ps (one INVx1 net) | run 11, sign-off (open) |
-| Max transition, clock, every corner | 50 ps | 50.5 ps at SS on one trunk net, within the limit at FF; every leaf pin under 40 ps | run 11, clock report (fails) |
-| Clock slew at registers (TT) | 50 ps | within limit | run 11, sign-off |
-| Port registers near the mean arrival | 47 ps (5% of the period) | 30.5 ps | run 11, sign-off |
-| Register clock arrival spread | reported | 68 ps at SS, 50 ps at FF | run 11, clock report |
-| SLVT share | at most 35% of cells | 11.8% | run 11, ECO stage report |
-| Starting utilization | 46% | 45.6% | run 2, target check |
-| Scan chains | 16, within 5% | 16 of 339 to 340 flops; all shift on the routed netlist | run 2, target check; run 11, scan flush |
-| Static IR drop per rail | 2% at 2.5 mW a macro | 1.25% (worst rail) | run 11, sign-off |
-| Clock trunk on M6/M7 only, leaves on M2 to M5 | no wire off its layers | 168 pieces off their layers (886 of 6,938 um of trunk on M2 to M5, mostly hops of under 5 um on M5); leaf wire 1.5 um above M5 | run 11, clock report (fails) |
+| Setup, every mode, SS/TT/FF, long-life derates | 0 ps or more | +3.2 ps, func at SS (loop B, five worst paths in `runs/run13_worst_paths.txt`) | run 13, sign-off |
+| Hold, every mode and corner | 0 ps or more | +9.0 ps (FF) | run 13, sign-off |
+| Throughput | 272 Gb/s | 272.05 Gb/s | run 13, sign-off bench |
+| Input-to-output latency | at most 12 cycles, fixed | 11 cycles in every run | run 13, sign-off bench |
+| Max transition, data | 75 ps | within the limit at every corner | run 13, sign-off |
+| Max transition, clock, every corner | 50 ps | 57.0 ps at SS and 54.5 ps at FF on trunk pins; leaf pins within | run 13, clock report (fails) |
+| Clock slew at registers (TT) | 50 ps | 22.4 ps | run 13, sign-off |
+| Port registers near the mean arrival | 47 ps (5% of the period) | 34.8 ps | run 13, sign-off |
+| Register clock arrival spread | reported | 74.4 ps at SS, 57.6 ps at FF | run 13, clock report |
+| SLVT share | at most 35% of cells | 11.9% | run 13, final stage report |
+| Die area (outline at RTL freeze) | at most 19,853 um2 | 19,852 um2 (199.26 x 99.63 um, notched) | run 13, sign-off |
+| Starting utilization | 46% | 45.7% (48.5% after placement) | run 13, target check |
+| Scan chains | 16, within 5% | 16 of 339 to 340 flops; all shift on the routed netlist | run 13, target check and scan flush |
+| Static IR drop per rail | 2% at 2.5 mW a macro | 1.25% (8.7 mV, worst rail) | run 13, sign-off |
+| Clock trunk on M6/M7 only, leaves on M2 to M5 | no wire off its layers | 159 trunk pieces off M6 and M7 (661 of 6,935 um of trunk on M2 to M5); 98 on the route before the ECO | run 13, clock report (fails) |
 | Header carry (24 to 48 bytes) | set at the first synthesis | 24 bytes, eight macros (review finding R15) | run 1 |
-| Placed worst setup slack at SS | within about 5% of the period | +39.2 ps (func, ideal clocks, at placement); +784.5 ps (scan_shift, after the tree) | run 2; run 11 |
-| Cells (specification: about 48,000) | 96,000 planned in the locked limits | 32,632 synthesized, 46,731 at global route | run 11 |
-| DRC, LVS, routing | clean | clean (0 router violations) | run 11, sign-off |
-| Coverage, mutants | 90%; 85% and 70% | 100%; 30 of 30 and 18 of 20 | run 11, sign-off |
-| Clock-gate activity (own check) | no gate open with its enable terms low | pass, 11 runs | `scripts/gate_activity.sh` at commit f82d92e |
-| Four-state reset (own check) | no unknown control output | pass | run 11, `scripts/reset_x.sh` |
-| Equivalence, RTL match, gate simulation | pass | pass | run 11, sign-off |
-| Power on the workload | reported | 84.5 mW | run 11, sign-off |
+| Instances (specification: about 48,000) | estimate; synthesized cells at most 1.5 times the locked 96,000 | 32,632 synthesized; 46,281 placed without tap, tie and fill cells; 290,967 with them (2,690 taps, 526 ties, 241,470 fillers) | run 13, sign-off and `scripts/instance_count.tcl` |
+| DRC, LVS, routing | clean | clean | run 13, sign-off |
+| Coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 30 of 30 data and 18 of 20 control mutants | run 13, sign-off |
+| Clock-gate activity (own check) | no gate open with its enable terms low | pass, 11 runs | run 13, `scripts/gate_activity.sh` |
+| Four-state reset (own check) | no unknown control output | pass | run 13, `scripts/reset_x.sh` |
+| Equivalence, RTL match, gate simulation | pass | pass | run 13, sign-off |
+| Liberty abstract against flat timing | within the tolerances of the integration notes | pass at SS and FF (worst: earliest output change 28.4 ps late at SS against 30 ps) | run 13, `scripts/abstract_check.sh` |
+| Power on the workload | reported | 84.5 mW | run 13, sign-off |
 
-Run 11 was judged with the sign-off configuration at commit 500e409, and
-its figures are the ones recorded in `runs/signoff.csv`. The placement
-figures (run 2) come from the flow at commit ad49b0f.
+Every run-13 figure comes from the databases that `make signoff` built from
+a clean checkout of commit fb13d8e and judged at commit 23fbac8, and the
+sign-off command's figures are recorded in `runs/signoff.csv`. The placement
+figures come from the same run. The summary of the runner is in
+`runs/run13_signoff.txt`.
 
 The RTL was frozen at commit c2a96fc (the 24-byte carry). One change
 followed, with review finding R18 as its reason: commit a384297 samples
@@ -75,10 +78,14 @@ is also stated in the Grodno-TC implementation plan, section 1.
 
 | Item | State |
 |---|---|
-| `electrical` | 8 data pins at 85.7 ps (one INVx1 net) in run 11; the ECO round that would repair them was dropped after DRT-1231 |
-| `clock_layers` (own) | 168 trunk pieces off M6 and M7, worst clock transition 50.5 ps at SS (run 11) |
-| `clock_transition` (tool) | the command holds clock nets to 75 ps in `electrical` and register clock pins to 50 ps at TT only; the own clock report checks 50 ps at every corner |
-| `cells_planned` | the locked limits plan 96,000 cells against the specification's 48,000 |
+| `clock_layers` (own) | 159 trunk pieces off M6 and M7, worst clock transition 57.0 ps at SS and 54.5 ps at FF (run 13). Three attempts: trunk guides raised and paired (run 11, 168 pieces), guides widened beside the strap pairs (run 12, 107 on the route), tree cells moved clear of the strap pairs (run 13, 98 on the route). The ECO's reroute of every signal net also moved clock wires, which took run 13 from 98 to 159 pieces |
+| `clock_transition` (tool) | the command holds clock nets to 75 ps in `electrical` and register clock pins to 50 ps at TT only; the own clock report checks 50 ps at every corner in its place, and fails as above |
+
+Known weaknesses: the worst setup path (loop B, +3.2 ps at SS) and the
+earliest output change of the abstract (28.4 ps against 30 ps) have little
+margin; the SRAM models are typical only, so paths through the macros,
+power and drop are estimates; the sign-off bench cannot reach the two
+surviving control mutants, which `scripts/gate_activity.sh` catches.
 
 ## Building
 
@@ -98,6 +105,8 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 kit as installed.
 | `make gate_activity` | Clock-gate activity of the RTL under the testbench (own check) |
 | `make clock_report` | Clock wire by layer and worst transition against both limits |
 | `make layout_png` | Layout picture of the final database in `build/back/grodno_tc_layout.png` |
+| `make abstract_check` | Liberty abstracts against flat timing at SS and FF |
+| `make slew_estimate` | Global-route slew estimate against the first extraction |
 
 ## Documents
 
