@@ -16,11 +16,19 @@ two copies, one per 200G line group. Its ports and behaviour are specified
 in the Grodno-TC interface specification, and its pipeline, floorplan and
 clock tree in the Grodno-TC implementation plan.
 
-The figures below come from run 11, the latest complete back end. The
-partition is not yet signed off. In run 11, 8 data pins on one net reach
-85.7 ps at SS against the 75 ps transition limit, and the project's clock
-report finds 168 pieces of clock trunk wire off M6 and M7 and one trunk
-pin at 50.5 ps at SS against 50 ps. The README lists every open item.
+The figures below come from run 13, the closing run. Its back end was
+built by ``make signoff`` from a clean checkout of commit fb13d8e, and
+``make signoff`` at commit 23fbac8, which changed only the open items and
+documents, found every stage up to date. The block passes the sign-off
+command on run 13 (SIGNOFF PASS, 28 checks passed).
+
+The project's clock report fails on run 13 at SS and at FF. It finds 159
+pieces of clock wire off their layers beyond pin access, 158 of them trunk
+wire off M6 and M7 and one a 0.56 um leaf piece on M6, and a worst clock
+transition of 57.0 ps at SS and 54.5 ps at FF against 50 ps. The trunk
+layer rule of the long-life set-up is therefore not met, and the leaf
+piece and the transitions also break its leaf layer rule and its clock
+transition limit (section 7.1). The clock report is the one open item.
 
 2 Views
 =======
@@ -46,31 +54,26 @@ Set-up     ``constraints/long_life.tcl``                     all         both   
 
 The SS corner is 0.63 V and 100 C, and the FF corner 0.77 V and 0 C. The
 ``views`` stage places a copy of both SDC files and of the set-up beside
-the Liberty models. The contents of the views in run 11 are as follows.
+the Liberty models. The contents of the views in run 13 are as follows.
 
 * The GDS is streamed from the final DEF with the kit's cell layouts. The
   cells of ``fakeregfile_128x64`` and ``fakeram7_128x64`` are empty,
   because the kit ships no layout for them.
-* The netlist holds 46,731 logic cells, the eight macros and 244,377 tap
-  and filler cells, and has no supply ports.
+* The netlist holds 46,273 logic cells, 526 tie cells, the eight macros
+  and 244,160 tap and filler cells, and has no supply ports.
 * The kit has one set of extraction rules, so the two SPEF files differ
   only in their date line.
 * The LEF gives each of the 823 signal pins as one rectangle on its edge,
   0.024 x 0.216 um on M4 and M5 and 0.032 x 0.216 um on M6 and M7. VDD and
-  VSS are given as 23 M9 straps each.
+  VSS are each given as 11 M8 straps and 23 M9 straps, 1.6 um wide, all
+  within the outline. M1 to M7 are blocked over the die polygon, and
+  nothing is blocked in the notch or on M8 and M9.
 * The Liberty model of each corner holds a setup and a hold value for 477
   inputs, a setup value for the two reset pins, a clock-to-output table for
   322 outputs, clock-tree arcs on ``clk`` and ``pclk`` and the pin
-  capacitances (section 6).
-
-Note that the LEF of run 11 is written with every occupied layer blocked
-over the bounding box, from the wells up to Pad. Its obstruction therefore
-covers the notch on every layer and M8 and M9 over the whole block, and the
-M8 straps of VDD and VSS appear only as obstruction. The corrected abstract
-blocks M1 to M7 over the die outline alone and gives the M8 and M9 straps
-as the pins of VDD and VSS. Until the final stage writes it, the chip
-takes the notch and M8 and M9 as section 10 gives them, and not as the LEF
-of run 11 does.
+  capacitances (section 6). Its setup and hold values carry the long-life
+  derates, and VDD and VSS are supply pins at the corner's voltage (0.63 V
+  at SS, 0.77 V at FF).
 
 3 Outline and pins
 ==================
@@ -93,12 +96,13 @@ Corner  x (um)      y (um)
 
 The notch holds no cell, wire or pin of the block. The LEF gives the
 bounding box as the size, because the kit's technology LEF defines no
-overlap layer for a rectilinear outline.
+overlap layer for a rectilinear outline. The obstructions follow the
+polygon.
 
 Signal wiring stays on M7 and below, the pins use M4 to M7, and M8 and M9
 carry only power. The pins are given
 in the following table, which ``scripts/pin_table.tcl`` generates from the
-final database of run 11 (``openroad -exit -no_init
+final database of run 13 (``openroad -exit -no_init
 scripts/pin_table.tcl``). A position is the centre of the pin along its
 edge, y on the west, east and vertical notch edges and x on the others.
 
@@ -152,7 +156,7 @@ asynchronously at its pin and synchronized inside, so its clock must run
 while the reset is held.
 
 The insertion delay that the chip sees is given in the following table,
-from the flat timing of run 11 with the long-life derates. It is the
+from the flat timing of run 13 with the long-life derates. It is the
 arrival of the rising clock edge at the register clock pins, the macros
 aside, counted from the edge at the input of the driver that the SDC puts
 on the clock pin (BUFx8 on ``clk``, BUFx4 on ``pclk``). The mean is the
@@ -162,10 +166,10 @@ are written without derates and are given beside it for the rising edge.
 =========  ======  =========  ========  ===========  =====================
 Clock      Corner  Least      Mean      Greatest     Liberty, min to max
 =========  ======  =========  ========  ===========  =====================
-``clk``    SS      237.7 ps   285.1 ps  363.7 ps     242.1 to 316.9 ps
-``clk``    FF      146.6 ps   176.7 ps  231.3 ps     152.7 to 206.5 ps
-``pclk``   SS      98.6 ps    121.1 ps  138.5 ps     91.3 to 108.7 ps
-``pclk``   FF      59.5 ps    72.7 ps   83.5 ps      56.7 to 67.8 ps
+``clk``    SS      236.6 ps   284.9 ps  368.6 ps     240.8 to 321.5 ps
+``clk``    FF      145.6 ps   176.8 ps  237.1 ps     151.4 to 211.9 ps
+``pclk``   SS      98.2 ps    120.6 ps  137.5 ps     91.3 to 108.2 ps
+``pclk``   FF      59.3 ps    72.5 ps   83.1 ps      56.7 to 67.6 ps
 =========  ======  =========  ========  ===========  =====================
 
 5 Port budgets
@@ -197,7 +201,7 @@ bounded from the pin to their synchronizer by one cycle of their own clock,
 without clock latency and without a hold check.
 
 What the block requires at its pins is given in the following table, from
-the flat timing of run 11 with the long-life derates. An input must arrive
+the flat timing of run 13 with the long-life derates. An input must arrive
 the setup figure before the capturing edge and hold for the hold figure
 after it. An output changes between the earliest and the latest
 clock-to-output figure after the launching edge. All figures include the
@@ -208,22 +212,22 @@ ports.
 ====================  ========  ==========  ==========
 Ports                 Figure    SS          FF
 ====================  ========  ==========  ==========
-``in_*``              setup     220.9 ps    121.9 ps
-``in_*``              hold      199.9 ps    139.2 ps
-``tod_*``             setup     105.5 ps    23.3 ps
-``tod_*``             hold      189.8 ps    136.3 ps
-APB inputs            setup     160.4 ps    83.4 ps
-APB inputs            hold      47.1 ps     42.9 ps
-``scan_in[7]``        setup     81.9 ps     40.9 ps
-``scan_in[7]``        hold      44.8 ps     39.3 ps
-other ``scan_in``     setup     133.9 ps    27.7 ps
-other ``scan_in``     hold      204.8 ps    141.4 ps
-``out_*``             latest    552.2 ps    322.0 ps
-``out_*``             earliest  386.7 ps    232.2 ps
-APB outputs           latest    320.3 ps    176.5 ps
-APB outputs           earliest  198.8 ps    112.2 ps
-``scan_out``          latest    530.2 ps    309.2 ps
-``scan_out``          earliest  360.9 ps    210.5 ps
+``in_*``              setup     211.8 ps    115.5 ps
+``in_*``              hold      201.5 ps    139.4 ps
+``tod_*``             setup     97.8 ps     17.5 ps
+``tod_*``             hold      193.8 ps    140.3 ps
+APB inputs            setup     160.1 ps    83.4 ps
+APB inputs            hold      46.5 ps     42.7 ps
+``scan_in[7]``        setup     82.5 ps     40.8 ps
+``scan_in[7]``        hold      44.3 ps     39.4 ps
+other ``scan_in``     setup     132.3 ps    25.8 ps
+other ``scan_in``     hold      204.3 ps    141.2 ps
+``out_*``             latest    555.6 ps    326.7 ps
+``out_*``             earliest  381.9 ps    228.6 ps
+APB outputs           latest    320.2 ps    176.5 ps
+APB outputs           earliest  199.0 ps    112.4 ps
+``scan_out``          latest    529.0 ps    310.8 ps
+``scan_out``          earliest  360.4 ps    210.0 ps
 ====================  ========  ==========  ==========
 
 6 Timing abstract
@@ -247,22 +251,21 @@ model's clock-to-output arcs like those of any cell, but it derates no setup
 or hold value. The ``views`` stage therefore moves each setup and hold
 value by what the long-life set-up adds to it, measured on the flat block,
 and leaves the clock-to-output tables without derates. It also gives VDD
-and VSS as supply pins. The models of run 11 were written before this
-step, so their setup and hold values lack the derates and their VDD and VSS
-are signal inputs.
+and VSS as supply pins. In run 13 it moved 1,912 setup and hold values
+in the model of each corner.
 
 The model has the following limits, which the chip must allow for.
 
 * Each output has one clock-to-output table, taken from its latest path.
   The chip derates it by 0.95 for the earliest change, while the flat
   block's earliest change comes by a faster path and with its clock cells
-  at 0.92, so the model gives the earliest change up to 27.9 ps late at SS
-  and 18.1 ps late at FF (run 11). The
-  chip adds 30 ps of hold margin on paths launched at the block's outputs,
-  or times them with the flat netlist.
+  at 0.92, so the model gives the earliest change up to 28.35 ps late at SS
+  and 18.49 ps late at FF (run 13). The chip adds 30 ps of hold margin on
+  paths launched at the block's outputs, or times them with the flat
+  netlist.
 * The arcs take a sharp edge at ``clk`` and ``pclk``. With the SDC's
-  drivers the flat block's outputs are up to 6.7 ps later on ``clk`` and
-  10.7 ps later on ``pclk`` at SS.
+  drivers the flat block's outputs are up to 6.74 ps later on ``clk`` and
+  10.41 ps later on ``pclk`` at SS (run 13).
 * ``scan_en`` and ``scan_mode`` have no arcs, because they are constant in
   functional mode. Scan shift is timed with the flat netlist, its SPEF and
   ``constraints/scan_shift.sdc``.
@@ -306,32 +309,30 @@ uncertainty. The earliest clock-to-output is held to the 30 ps hold margin
 that the chip adds at the block's outputs (section 6.1). The reset pins are
 reported and not judged.
 
-The results of run 11 are given in the following table as the worst
-difference of each group in ps, positive where the model promises the chip
-more than the flat block gives. The models as built in run 11 fail,
-because their setup and hold values lack the long-life derates. The models
-rebuilt by the current ``views`` stage from the final database and SPEF of
-run 11 pass at both corners.
+The models of run 11 failed the check at both corners, because their
+setup and hold values lacked the long-life derates. The models of run 13
+pass it at SS and at FF. Their results are given in the following table as
+the worst difference of each group in ps, positive where the model promises
+the chip more than the flat block gives.
 
-=========  ========================  ==========  ==========  ==========  ==========
-Group      Figure                    Built, SS   Built, FF   Rebuilt,    Rebuilt,
-                                                             SS          FF
-=========  ========================  ==========  ==========  ==========  ==========
-``in``     setup                     +45.3       +25.5       +3.0        +2.6
-``in``     hold                      +40.7       +20.5       +2.9        -1.7
-``tod``    setup                     +48.5       +27.2       +1.0        +2.0
-``tod``    hold                      +43.1       +21.6       +2.9        -1.1
-``out``    latest clock-to-output    +6.7        -1.5        +6.7        -1.5
-``out``    earliest clock-to-output  +27.9       +18.1       +27.9       +18.1
-``apb``    setup                     +25.3       +11.0       -1.9        -0.5
-``apb``    hold                      +24.3       +12.2       +6.9        +2.6
-``apb``    latest clock-to-output    +10.7       +5.6        +10.7       +5.6
-``apb``    earliest clock-to-output  +11.9       +6.2        +11.9       +6.2
-``scan``   setup                     +53.5       +29.9       +3.2        +2.7
-``scan``   hold                      +48.0       +24.3       +6.9        +2.6
-``scan``   latest clock-to-output    +5.0        -1.5        +5.0        -1.5
-``scan``   earliest clock-to-output  +25.1       +16.4       +25.1       +16.4
-=========  ========================  ==========  ==========  ==========  ==========
+=========  ========================  ==========  ==========
+Group      Figure                    SS          FF
+=========  ========================  ==========  ==========
+``in``     setup                     +2.85       +2.44
+``in``     hold                      +3.04       -1.60
+``tod``    setup                     +0.95       +1.94
+``tod``    hold                      +3.03       -0.98
+``out``    latest clock-to-output    +6.74       -1.62
+``out``    earliest clock-to-output  +28.35      +18.49
+``apb``    setup                     -1.80       -0.45
+``apb``    hold                      +6.75       +2.58
+``apb``    latest clock-to-output    +10.41      +5.29
+``apb``    earliest clock-to-output  +11.99      +6.42
+``scan``   setup                     +2.84       +2.50
+``scan``   hold                      +6.75       +2.57
+``scan``   latest clock-to-output    +5.15       -1.51
+``scan``   earliest clock-to-output  +25.33      +16.84
+=========  ========================  ==========  ==========
 
 7 Long-life set-up
 ==================
@@ -375,7 +376,7 @@ kit's own transition limits stay in force beside those of the set-up.
 The clock routing of the Long-life grade (trunk nets on M6 and M7, leaf
 nets on M2 to M5) is made by the flow's clock routing and not by the
 script, where the kit's platform routes clocks on M4 to M7. It is
-measured by the project's clock report, which fails on run 11 (section 1).
+measured by the project's clock report, which fails on run 13 (section 1).
 
 7.2 Use at the chip
 -------------------
@@ -406,10 +407,10 @@ VDD at (15 + 40i, 15 + 40j) um and VSS offset by half a pitch in both axes.
 The bumps over the notch belong to the time-of-day unit. Each net has
 vertical M9 straps and horizontal M8 straps, 1.6 um wide on an 8 um pitch,
 and each M9 strap of a net passes under its bump sites. The sign-off's drop
-analysis of run 11 feeds VDD at 57 points and VSS at 39 points under the
+analysis of run 13 feeds VDD at 57 points and VSS at 39 points under the
 bumps.
 
-The static drop of run 11 is given in the following table. It was found
+The static drop of run 13 is given in the following table. It was found
 at the typical corner (0.7 V) on the workload run, 84.5 mW, with 2.5 mW
 added to each macro's Liberty power. The block's drop adds to the chip's,
 so the chip keeps its own share below what the block leaves of the 2%
@@ -429,7 +430,7 @@ Of the 84.5 mW, 55.0 mW is in the macros, 8.6 mW in the clock network and
 ======
 
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-6 hold 340 flip-flops and chains 7 to 15 hold 339 (run 11). Chain 7 starts
+6 hold 340 flip-flops and chains 7 to 15 hold 339 (run 13). Chain 7 starts
 on the ``pclk`` flip-flops and passes to the ``clk`` flip-flops through the
 lockup latch ``scan_lockup_7``, so ``scan_in[7]`` is timed against
 ``pclk``. ``scan_out`` carries the last flip-flop of its chain in every
@@ -453,7 +454,7 @@ The chip must respect the following keep-outs.
   these layers over the block is limited to its own supply mesh on the
   same straps.
 * The notch belongs to the chip, and the block has no geometry in it on
-  any layer (section 2 for the LEF of run 11).
+  any layer. The LEF of run 13 blocks none of it (section 2).
 * Each pin is reached from outside the outline on its own layer, the
   time-of-day pins from within the notch.
 
@@ -464,12 +465,12 @@ The kit's SRAM macros have only a typical Liberty view (0.7 V, 25 C), which
 is read at every corner with the macro derates of section 7. The following
 figures rest on it and are therefore estimates.
 
-* The block's internal slack, +7.8 ps setup at SS and +9.7 ps hold at FF
-  in run 11, which includes paths to and from the macros.
+* The block's internal slack, +3.2 ps setup at SS and +9.0 ps hold at FF
+  in run 13, which includes paths to and from the macros.
 * The power of section 8, 55.0 mW of which is the macros' Liberty power
   and the 2.5 mW added to each, and the static drop computed from it.
 
-In the flat timing of run 11 at SS, the worst setup and hold path of every
-port neither starts nor ends at a macro nor passes through one, so the
-port figures of sections 5 and 6 do not rest on the macros at that corner.
-The FF corner was not examined for this.
+In the flat timing of run 13 at SS and at FF, the worst setup and hold
+path of every port and transition neither starts nor ends at a macro nor
+passes through one, so the port figures of sections 5 and 6 do not rest on
+the macros.

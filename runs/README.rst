@@ -498,7 +498,7 @@ Data pins over 75 ps at SS          8           0
 Worst clock pin at SS (ps)          50.5        57.0
 Port register skew at SS (ps)       30.5        34.8
 Register arrival spread at SS (ps)  68          74.4
-Trunk pieces off M6 and M7          168         159
+Trunk pieces off M6 and M7          168         158
 Trunk wire on M2 to M5 (um)         886         661
 ECO round                           dropped     completed
 Power on the workload (mW)          84.5        84.5

@@ -28,8 +28,8 @@ switch and documents, `make signoff` found every stage up to date and gave
 and DRC, LVS, equivalence, gate simulation, static drop, coverage and
 mutants passing. Of the own checks, scan flush, four-state reset,
 clock-gate activity, the target check and the worst-path report pass, and
-the clock-layer report fails at SS and FF: 159 pieces of trunk wire lie off
-M6 and M7, and the worst clock pin is at 57.0 ps at SS and 54.5 ps at FF
+the clock-layer report fails at SS and FF: 159 pieces of clock wire lie off
+their layers (158 trunk pieces off M6 and M7, one leaf piece on M6), and the worst clock pin is at 57.0 ps at SS and 54.5 ps at FF
 against 50 ps. Three attempts have not closed it (see Open items). The
 table below gives each target with its figure and the run that made it.
 Runs are described in `runs/README.rst`.
@@ -52,7 +52,7 @@ Runs are described in `runs/README.rst`.
 | Starting utilization | 46% | 45.7% (48.5% after placement) | run 13, target check |
 | Scan chains | 16, within 5% | 16 of 339 to 340 flops; all shift on the routed netlist | run 13, target check and scan flush |
 | Static IR drop per rail | 2% at 2.5 mW a macro | 1.25% (8.7 mV, worst rail) | run 13, sign-off |
-| Clock trunk on M6/M7 only, leaves on M2 to M5 | no wire off its layers | 159 trunk pieces off M6 and M7 (661 of 6,935 um of trunk on M2 to M5); 98 on the route before the ECO | run 13, clock report (fails) |
+| Clock trunk on M6/M7 only, leaves on M2 to M5 | no wire off its layers | 158 trunk pieces off M6 and M7 and one 0.56 um leaf piece on M6 (661 of 6,935 um of trunk on M2 to M5); 98 on the route before the ECO | run 13, clock report (fails) |
 | Header carry (24 to 48 bytes) | set at the first synthesis | 24 bytes, eight macros (review finding R15) | run 1 |
 | Instances (specification: about 48,000) | estimate; synthesized cells at most 1.5 times the locked 96,000 | 32,632 synthesized; 46,281 placed without tap, tie and fill cells; 290,967 with them (2,690 taps, 526 ties, 241,470 fillers) | run 13, sign-off and `scripts/instance_count.tcl` |
 | DRC, LVS, routing | clean | clean | run 13, sign-off |
@@ -78,7 +78,7 @@ is also stated in the Grodno-TC implementation plan, section 1.
 
 | Item | State |
 |---|---|
-| `clock_layers` (own) | 159 trunk pieces off M6 and M7, worst clock transition 57.0 ps at SS and 54.5 ps at FF (run 13). Three attempts: trunk guides raised and paired (run 11, 168 pieces), guides widened beside the strap pairs (run 12, 107 on the route), tree cells moved clear of the strap pairs (run 13, 98 on the route). The ECO's reroute of every signal net also moved clock wires, which took run 13 from 98 to 159 pieces |
+| `clock_layers` (own) | 158 trunk pieces off M6 and M7 and one leaf piece on M6, worst clock transition 57.0 ps at SS and 54.5 ps at FF (run 13). Three attempts: trunk guides raised and paired (run 11, 168 pieces), guides widened beside the strap pairs (run 12, 107 on the route), tree cells moved clear of the strap pairs (run 13, 98 on the route). The ECO's reroute of every signal net also moved clock wires, which took run 13 from 98 to 159 pieces in all |
 | `clock_transition` (tool) | the command holds clock nets to 75 ps in `electrical` and register clock pins to 50 ps at TT only; the own clock report checks 50 ps at every corner in its place, and fails as above |
 
 Known weaknesses: the worst setup path (loop B, +3.2 ps at SS) and the
