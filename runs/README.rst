@@ -429,13 +429,16 @@ The project's clock report fails at both corners (``runs/run13_signoff.txt``):
   clock     54.5 ps  limit  50.0 ps  BROKEN  clkbuf_port14873/A
 
 On the routed database before the ECO, the same report found 98 pieces
-and a worst clock pin of 55.9 ps, so the ECO's reroute of every signal net
-moved trunk wires too. About a fifth of the tree cells on trunk nets still
-lie under a strap pair after legalization, and the longest pieces join
-buffers stacked under one M7 pair. The trunk layer rule therefore stays
-open after three attempts. The next step would be to give the ECO's clock
-nets the widened guides as well, and to hold the tree cells clear of the
-strap pairs through legalization.
+and a worst clock pin of 55.9 ps, against 159 pieces and 57.0 ps after it,
+although the ECO keeps the clock wires and routes only the signal nets
+again. A trial ECO round on run 13's routed database that also gave the
+clock nets the widened guides ended with 160 pieces and 57.9 ps, so the
+guides are not the cause, and what in the round adds the pieces was not
+found. About a fifth of the tree cells on trunk nets still lie under a
+strap pair after legalization, and the longest pieces join buffers stacked
+under one M7 pair. The trunk layer rule therefore stays open after three
+attempts. Holding the tree cells clear of the strap pairs through
+legalization has not been tried.
 
 The worst paths of run 13 are given below (``scripts/worst_paths.tcl``).
 Cells counts every cell stage of the data path, buffers included.

@@ -78,7 +78,7 @@ is also stated in the Grodno-TC implementation plan, section 1.
 
 | Item | State |
 |---|---|
-| `clock_layers` (own) | 158 trunk pieces off M6 and M7 and one leaf piece on M6, worst clock transition 57.0 ps at SS and 54.5 ps at FF (run 13). Three attempts: trunk guides raised and paired (run 11, 168 pieces), guides widened beside the strap pairs (run 12, 107 on the route), tree cells moved clear of the strap pairs (run 13, 98 on the route). The ECO's reroute of every signal net also moved clock wires, which took run 13 from 98 to 159 pieces in all |
+| `clock_layers` (own) | 158 trunk pieces off M6 and M7 and one leaf piece on M6, worst clock transition 57.0 ps at SS and 54.5 ps at FF (run 13). Three attempts: trunk guides raised and paired (run 11, 168 pieces), guides widened beside the strap pairs (run 12, 107 on the route), tree cells moved clear of the strap pairs (run 13, 98 on the route). The routed database had 98 pieces before the ECO and 159 after it, for a cause not yet found |
 | `clock_transition` (tool) | the command holds clock nets to 75 ps in `electrical` and register clock pins to 50 ps at TT only; the own clock report checks 50 ps at every corner in its place, and fails as above |
 
 Known weaknesses: the worst setup path (loop B, +3.2 ps at SS) and the
