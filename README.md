@@ -24,13 +24,13 @@ a clean checkout of commit fb13d8e (build/ linked to an empty folder). At
 commit 23fbac8, which changed only the open items, the runner's recording
 switch and documents, `make signoff` found every stage up to date and gave
 `SIGNOFF PASS grodno_tc: 28 passed`, with setup +3.2 ps at SS and hold
-+9.0 ps at FF under the long-life set-up, no pin over a transition limit,
-and DRC, LVS, equivalence, gate simulation, static drop, coverage and
++9.0 ps at FF under the long-life set-up, no data pin over 75 ps, and
+DRC, LVS, equivalence, gate simulation, static drop, coverage and
 mutants passing. Of the own checks, scan flush, four-state reset,
 clock-gate activity, the target check and the worst-path report pass, and
 the clock-layer report fails at SS and FF: 159 pieces of clock wire lie off
-their layers (158 trunk pieces off M6 and M7, one leaf piece on M6), and the worst clock pin is at 57.0 ps at SS and 54.5 ps at FF
-against 50 ps. Three attempts have not closed it (see Open items). The
+their layers (158 trunk pieces off M6 and M7, one leaf piece on M6), and
+the worst clock pin is at 57.0 ps at SS and 54.5 ps at FF against 50 ps. Three attempts have not closed it (see Open items). The
 table below gives each target with its figure and the run that made it.
 Runs are described in `runs/README.rst`.
 
