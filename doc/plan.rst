@@ -335,15 +335,21 @@ register's clock path is made faster. A swap is kept only if it mends its
 miss and leaves setup, hold and the slew and capacitance counts no worse.
 
 Misses that swaps cannot mend go to a repair round that resizes and adds
-cells and routes every signal net again. The detailed router's repair
-passes rip up any regular wire in their windows (on run 13 the round
-changed 51 of the 203 trunk nets), so the round holds every clock net as
-special wiring while the router runs. The router does not apply its
-corner-spacing and end-of-line rules against special wiring, and on run 14
-that left 154 places where new signal wires came too close to a held clock
-wire, so a database that this round has routed fails the sign-off's
-routing check until the held route is checked against the clock wires,
-which the stage does not do. Runs 15 and 16 needed no such round.
+cells and routes again only the nets on the pins of new, resized and moved
+cells; every other wire stands, and the pin access of every cell is
+computed again first (run 11's route, which kept the first route's access
+points, stopped on a pin without one). The detailed router's repair passes
+rip up any regular wire in their windows, clock wires included (a trial of
+this round on run 14's routed database changed 53 clock nets for 29
+touched nets), so the stage counts the clock nets and shapes that the
+route changed and the clock report judges the result. An earlier form of
+the round rerouted every signal net with the clock wires held as special
+wiring; the router applies no corner-spacing and end-of-line rules against
+special wiring, and on run 14 that left 154 places where signal wires came
+too close to a clock wire, so it is no longer used. The global-route stage
+repeats its slew repair until a pass finds nothing (at most three more
+passes), so that the routed database reaches the ECO stage with no miss on
+its own estimate; on run 18 one pin left that stage at 76.1 ps.
 
 7 Timing set-up
 ===============

@@ -97,9 +97,11 @@ proc read_mode {mode} {
 # case analysis lifted. A net that a case port holds constant (the inverted
 # scan_mode reaches eight pins) is passed by in every mode, yet its wire
 # still has to meet the transition limit.
+# Returns the number of cells that the two repairs inserted or resized, from
+# their own report lines.
 proc repair_design_all {args} {
     global sdc_dir
-    repair_design {*}$args
+    tee -variable first [list repair_design {*}$args]
 
     set stream [open $sdc_dir/$::back_mode.sdc]
     set cases [regexp -all -inline -line {^set_case_analysis .*$} [read $stream]]
@@ -108,10 +110,15 @@ proc repair_design_all {args} {
         regexp {^set_case_analysis\s+\S+\s+(.*)$} $case -> objects
         unset_case_analysis [subst $objects]
     }
-    repair_design {*}$args
+    tee -variable second [list repair_design {*}$args]
     foreach case $cases {
         eval $case
     }
+    set changed 0
+    foreach {line count} [regexp -all -inline -line {\] (?:Inserted|Resized) (\d+) (?:buffers|instances)} "$first\n$second"] {
+        incr changed $count
+    }
+    return $changed
 }
 
 # Worst slew at the slow corner on every input pin, one line a pin, so that

@@ -260,68 +260,6 @@ proc widen_trunk_guides {} {
     return $widened
 }
 
-# The detailed router's repair passes rip up any regular wire in a window,
-# clock wires included (run 13's ECO round changed 51 of 203 trunk nets and
-# 10 of 724 leaf nets), but they route around special wiring and never
-# change it. For an ECO route, each clock net gets a copy of its wire as
-# special wiring and is marked special, and its own wire is detached, since
-# the router's write-back clears the regular wire of every net. Returns a
-# list of net, special wire and wire triples for release_clock_wires.
-proc hold_clock_wires {} {
-    set block [ord::get_db_block]
-    set held {}
-    set path [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    dict for {name class} [clock_net_classes] {
-        set net [$block findNet $name]
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        set swire [odb::dbSWire_create $net ROUTED]
-        set walk [odb::dbWirePathItr]
-        $walk begin $wire
-        while {[$walk getNextPath $path]} {
-            while {[$walk getNextShape $piece]} {
-                set shape [$piece cget -shape]
-                if {[$shape isVia]} {
-                    set point [$piece cget -point]
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-                } else {
-                    set box [$shape getBox]
-                    odb::dbSBox_create $swire [$shape getTechLayer] \
-                        [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-                }
-            }
-        }
-        # The router checks every guide against its net's pins, which a
-        # special net no longer offers it (DRT-0218), so the guides go.
-        $net clearGuides
-        $wire detach
-        $net setSpecial
-        lappend held $net $swire $wire
-    }
-    return $held
-}
-
-# Takes the special copies away and gives each net its own wire back.
-# Returns the number of nets released.
-proc release_clock_wires {held} {
-    foreach {net swire wire} $held {
-        odb::dbSWire_destroy $swire
-        $net clearSpecial
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        $wire attach $net
-    }
-    return [expr {[llength $held] / 3}]
-}
-
 # Every clock net's wire as a sorted list of layer (or via) and box, by net
 # name, for comparing a database before and after a step.
 proc clock_wire_shapes {} {

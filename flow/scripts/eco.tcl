@@ -67,11 +67,10 @@ if {$repair && $port_skew > $port_limit - 6.0} {
 # ------------------------------------------------------------------------------
 # Repair round
 # ------------------------------------------------------------------------------
-# Only new, resized and moved cells change. Every signal net then loses its
-# wire and is routed again, the global router first and the detailed router
-# after it, around the clock wires, which stay as they were routed. The
-# router does not apply corner and end-of-line spacing against held wires,
-# so this round is left for misses that swaps cannot mend.
+# Only new, resized and moved cells change, and only the nets on their pins
+# are routed again, the global router first and the detailed router after
+# it, among the wires that stand. This round is left for misses that swaps
+# cannot mend.
 if {$repair && ($setup < 0 || $hold < 0 || $slews > 0)} {
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -122,25 +121,26 @@ if {$repair && ($setup < 0 || $hold < 0 || $slews > 0)} {
     }
     set touched [lsort -unique $touched]
 
-    # Every signal net loses its wires, not only the touched ones, and the
-    # clock nets keep theirs. On run 11's routed database, a route of the
-    # touched nets alone started from 292 violations and stopped in its
-    # second iteration on a pin of an untouched net without an access point
-    # (DRT-1231 at u_residence.s5_sum[63]/SI, 26 um from the nearest new
-    # cell). The signal nets are routed again along the new guides, around
-    # the clock wires as they stand.
+    # The touched nets lose their wires, and every other wire stands. Run 11
+    # stopped here on DRT-1231 (u_residence.s5_sum[63]/SI, an untouched pin
+    # 26 um from the nearest new cell) when the pin access of the first
+    # route was kept; with every cell's access computed again (below), the
+    # same round on run 14's routed database ended with no violation. A
+    # round that rerouted every signal net around held clock wires left
+    # spacing faults against them (run 14), and is no longer used.
     set clock_classes [clock_net_classes]
     set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $clock_classes [$net getName]]} {
-            continue
+    set clock_touched 0
+    foreach net $touched {
+        if {[dict exists $clock_classes [$net getName]]} {
+            incr clock_touched
         }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr rerouted
         }
     }
-    puts "eco: [llength $touched] nets touched, $rerouted signal nets routed again, [dict size $clock_classes] clock nets kept"
+    puts "eco: [llength $touched] nets touched, $rerouted of them routed again, $clock_touched of them clock nets"
     global_route -end_incremental -congestion_report_file $back_dir/${eco_output}_congestion.rpt
 }
 
@@ -151,9 +151,9 @@ if {[info exists touched] && [llength $touched]} {
     puts "eco: [pair_trunk_guides] trunk guide pieces copied between M6 and M7"
 
     # Resized and new cells have no access points while the rest keep those
-    # of the first route. With held nets, that mix stopped the router as it
-    # wrote its access points back (a crash in dbITerm::setAccessPoint), so
-    # every cell's pin access is computed again.
+    # of the first route. That mix stopped the router on run 11 (DRT-1231)
+    # and, with held nets, as it wrote its access points back (a crash in
+    # dbITerm::setAccessPoint), so every cell's pin access is computed again.
     set last_index -1
     set masters [dict create]
     foreach inst [$block getInsts] {
@@ -174,18 +174,17 @@ if {[info exists touched] && [llength $touched]} {
         odb::dbAccessPoint_destroy $point
     }
 
-    # The clock wires are held as special wiring while the router runs, so
-    # that its repair passes route around them and change none.
+    # The router's repair passes rip up every wire in a window, clock wires
+    # included (run 14's trial: 53 clock nets changed for 29 touched nets),
+    # so the clock wires are compared before and after, and the clock report
+    # judges what the route left.
     set clock_before [clock_wire_shapes]
-    set held [hold_clock_wires]
-    puts "eco: [expr {[llength $held] / 3}] clock nets held as special wiring"
     detailed_route \
         -output_drc      $back_dir/${eco_output}_drc.rpt \
         -or_seed         42 \
         -droute_end_iter 64 \
         -verbose         1
     set violations [detailed_route_num_drvs]
-    release_clock_wires $held
     lassign [clock_wire_changes $clock_before [clock_wire_shapes]] changed_nets changed_pieces
     puts "eco: $changed_nets clock nets changed by the route ($changed_pieces shapes)"
     check_antennas -report_file $back_dir/${eco_output}_antennas.rpt

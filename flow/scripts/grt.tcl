@@ -57,6 +57,24 @@ repair_hold -hold_margin 15 -max_buffer_percent 20
 route_incremental $back_dir/11_grt_congestion_final.rpt
 estimate_parasitics -global_routing
 
+# Each incremental route moves the wires that a repair has just sized for.
+# On run 18 one pin ended this stage at 76.1 ps on its own estimate, over the
+# 75 ps limit (place12196/A, behind a long-wire buffer that the repair above
+# had inserted), and extraction read 76.7 ps there. The repair runs again
+# on the new wires until it changes no cell, at most three more times. Its
+# count of violations does not end the loop: 17 nets were counted in every
+# pass on trial 19b and none of them was changed.
+for {set round 1} {$round <= 3} {incr round} {
+    set changed [repair_design_all -slew_margin 20 -cap_margin 10]
+    puts "grt: design repair round $round changed $changed cells"
+    if {$changed == 0} {
+        break
+    }
+    repair_hold -hold_margin 15 -max_buffer_percent 20
+    route_incremental $back_dir/11_grt_congestion_final.rpt
+    estimate_parasitics -global_routing
+}
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
