@@ -335,21 +335,21 @@ register's clock path is made faster. A swap is kept only if it mends its
 miss and leaves setup, hold and the slew and capacitance counts no worse.
 
 Misses that swaps cannot mend go to a repair round that resizes and adds
-cells and routes again only the nets on the pins of new, resized and moved
-cells; every other wire stands, and the pin access of every cell is
-computed again first (run 11's route, which kept the first route's access
-points, stopped on a pin without one). The detailed router's repair passes
-rip up any regular wire in their windows, clock wires included (a trial of
-this round on run 14's routed database changed 53 clock nets for 29
-touched nets), so the stage counts the clock nets and shapes that the
-route changed and the clock report judges the result. An earlier form of
-the round rerouted every signal net with the clock wires held as special
-wiring; the router applies no corner-spacing and end-of-line rules against
-special wiring, and on run 14 that left 154 places where signal wires came
-too close to a clock wire, so it is no longer used. The global-route stage
-repeats its slew repair until a pass finds nothing (at most three more
-passes), so that the routed database reaches the ECO stage with no miss on
-its own estimate; on run 18 one pin left that stage at 76.1 ps.
+cells and routes every signal net again, after the pin access of every
+cell is computed again. The clock wires stay as regular wires, so that the
+router checks every rule against them and routes the signal nets around
+them in its first iterations; its repair passes may still rip up a clock
+wire inside a window with a violation, so the stage counts the clock nets
+and shapes that the route changed and the clock report judges the result.
+Two other forms of the round failed. One held the clock nets as special
+wiring, against which the router checks no corner-spacing or end-of-line
+rule, and on run 14 it left 154 places where signal wires came too close
+to a clock wire. The other routed only the touched nets and stopped on
+pins of untouched nets without an access point (DRT-1231; run 11, and
+trial 19a with every cell's access computed again). The global-route
+stage repeats its slew repair until a pass changes no cell (at most three
+more passes), so that the routed database reaches the ECO stage with no
+miss on its own estimate; on run 18 one pin left that stage at 76.1 ps.
 
 7 Timing set-up
 ===============

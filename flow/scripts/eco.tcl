@@ -67,10 +67,10 @@ if {$repair && $port_skew > $port_limit - 6.0} {
 # ------------------------------------------------------------------------------
 # Repair round
 # ------------------------------------------------------------------------------
-# Only new, resized and moved cells change, and only the nets on their pins
-# are routed again, the global router first and the detailed router after
-# it, among the wires that stand. This round is left for misses that swaps
-# cannot mend.
+# Only new, resized and moved cells change. Every signal net then loses its
+# wire and is routed again, the global router first and the detailed router
+# after it, around the clock wires, which stand as they were routed. This
+# round is left for misses that swaps cannot mend.
 if {$repair && ($setup < 0 || $hold < 0 || $slews > 0)} {
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -121,26 +121,34 @@ if {$repair && ($setup < 0 || $hold < 0 || $slews > 0)} {
     }
     set touched [lsort -unique $touched]
 
-    # The touched nets lose their wires, and every other wire stands. Run 11
-    # stopped here on DRT-1231 (u_residence.s5_sum[63]/SI, an untouched pin
-    # 26 um from the nearest new cell) when the pin access of the first
-    # route was kept; with every cell's access computed again (below), the
-    # same round on run 14's routed database ended with no violation. A
-    # round that rerouted every signal net around held clock wires left
-    # spacing faults against them (run 14), and is no longer used.
+    # Every signal net loses its wire, and so does a clock net on a changed
+    # cell. A route of the touched nets alone stopped on pins of untouched
+    # nets without an access point (DRT-1231): on run 11 at
+    # u_residence.s5_sum[63]/SI, 26 um from the nearest new cell, and on
+    # trial 19a, with every cell's access computed again, at
+    # u_regs.dropped[7]/D in the third iteration. The clock wires stay as
+    # regular wires, so the router checks every rule against them and routes
+    # the signal nets around them in its first iterations. A round that held
+    # them as special wiring instead left spacing faults against them (154 on
+    # run 14), since the router checks no corner or end-of-line rule against
+    # special wiring.
     set clock_classes [clock_net_classes]
-    set rerouted 0
-    set clock_touched 0
+    set touched_names [dict create]
     foreach net $touched {
-        if {[dict exists $clock_classes [$net getName]]} {
-            incr clock_touched
+        dict set touched_names [$net getName] 1
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || ([dict exists $clock_classes [$net getName]] &&
+                                 ![dict exists $touched_names [$net getName]])} {
+            continue
         }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr rerouted
         }
     }
-    puts "eco: [llength $touched] nets touched, $rerouted of them routed again, $clock_touched of them clock nets"
+    puts "eco: [llength $touched] nets touched, $rerouted nets routed again, [dict size $clock_classes] clock nets in all"
     global_route -end_incremental -congestion_report_file $back_dir/${eco_output}_congestion.rpt
 }
 
@@ -174,10 +182,9 @@ if {[info exists touched] && [llength $touched]} {
         odb::dbAccessPoint_destroy $point
     }
 
-    # The router's repair passes rip up every wire in a window, clock wires
-    # included (run 14's trial: 53 clock nets changed for 29 touched nets),
-    # so the clock wires are compared before and after, and the clock report
-    # judges what the route left.
+    # The router's repair passes rip up every regular wire in a window with a
+    # violation, clock wires included, so the clock wires are compared before
+    # and after, and the clock report judges what the route left.
     set clock_before [clock_wire_shapes]
     detailed_route \
         -output_drc      $back_dir/${eco_output}_drc.rpt \
