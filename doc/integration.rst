@@ -23,17 +23,21 @@ documents, found every stage up to date. The block passes the sign-off
 command on run 13 (SIGNOFF PASS, 28 checks passed).
 
 The views described here are those of release 1.0 (commit 23fbac8, run
-13). The flow of the current commit was built as run 16 (``make signoff``
-from a clean checkout of commit e49a75f), which also passes the sign-off
-command (SIGNOFF PASS, 28 checks passed) but is not a release, because its
-clock report fails too (section 7.1). Its grid carries no straps on M6 and
-M7, only the 0.60 um landing pads of eight-row via stacks from the M5
-straps to the M8 mesh, so the chip sees the same M8 and M9 supply pins and
-the same M1 to M7 obstruction in the LEF. Its static drop is 1.78% on VDD
-and 1.29% on VSS, its port skew 43.2 ps at SS, and its hold at FF +3.5 ps.
-Its Liberty models passed the abstract check at SS and FF, the worst
-figure being the earliest output change, 26.9 ps late at SS against 30 ps.
-Its views were built but are not for hand-off.
+13). The flow of the current tree was built as run 19 (``make signoff``
+from a clean checkout of commit 748637a, its ECO stage run with the script
+of commit a2a03af), which also passes the sign-off command (SIGNOFF PASS,
+28 checks passed) but is not a release, because its clock report fails on
+layers (section 7.1). Its grid carries no straps on M6 and M7, only the
+0.60 um landing pads of eight-row via stacks from the M5 straps to the M8
+mesh, so the chip sees the same M8 and M9 supply pins and the same M1 to
+M7 obstruction in the LEF. Its static drop is 1.78% on VDD and 1.29% on
+VSS, its port skew 18.9 ps at SS, its setup +8.9 ps and its hold at FF
++10.0 ps. Every clock pin is within 50 ps (37.8 ps at SS, 33.9 ps at FF),
+and its registers' clock arrivals spread over 137.9 ps at SS, the latest
+at 424.7 ps. Its Liberty models passed the abstract check at SS and FF,
+the worst figure being the earliest output change, 25.1 ps late at SS
+against 30 ps (``out_data[151]``). Its views were built but are not for
+hand-off.
 
 The project's clock report fails on run 13 at SS and at FF. It finds 159
 pieces of clock wire off their layers beyond pin access, 158 of them trunk
