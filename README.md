@@ -15,7 +15,8 @@ set-up.
 The picture is drawn by `make layout_png` from the final database of run 13.
 Flops are coloured by the unit in their names, and every other cell takes the
 unit of the flops or macros nearest to it in the netlist. Clock tree cells are
-black, and the M8 and M9 straps are shown faintly.
+black, and the M8 and M9 straps are shown faintly. The same drawing of run 19,
+the current tree, is `runs/run19_layout.png`.
 
 **Release 1.0 (commit 23fbac8, run 13) is the latest release. It passes
 the sign-off command (SIGNOFF PASS) but is not signed off**, because the
@@ -72,12 +73,12 @@ it: run 13 for release 1.0, run 16 for the tree before the chains, and run
 
 Every run-13 figure comes from the databases that `make signoff` built from
 a clean checkout of commit fb13d8e and judged at commit 23fbac8, where
-`runs/signoff.csv` holds the sign-off command's figures of release 1.0. The
+`runs/signoff.csv` held the sign-off command's figures of release 1.0. The
 placement figures come from the same run. The summary of the runner is in
 `runs/run13_signoff.txt`. Every run-16 figure comes from the databases that
 `make signoff` built from a clean checkout of commit e49a75f, summarized in
-`runs/run16_signoff.txt`, and `runs/signoff.csv` now holds that run's
-figures, written by the sign-off command's `--record` run on them. Every
+`runs/run16_signoff.txt`, whose figures `runs/signoff.csv` held until run
+19. Every
 run-19 figure comes from the databases that `make signoff` built from a
 clean checkout of commit 748637a, with the ECO script of commit a2a03af
 (pulled before that stage, which then needed no repair round), summarized
