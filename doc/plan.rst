@@ -336,11 +336,14 @@ miss and leaves setup, hold and the slew and capacitance counts no worse.
 
 Misses that swaps cannot mend go to a repair round that resizes and adds
 cells and routes every signal net again, after the pin access of every
-cell is computed again. The clock wires stay as regular wires, so that the
-router checks every rule against them and routes the signal nets around
-them in its first iterations; its repair passes may still rip up a clock
-wire inside a window with a violation, so the stage counts the clock nets
-and shapes that the route changed and the clock report judges the result.
+cell is computed again. The clock wires stay regular wires, so that the
+router checks every rule against them, but while it runs they are written
+as FIXED wires, which the router neither rips up nor rewrites; left as
+ROUTED wires, its repair passes changed 78 clock nets and raised the trunk
+pieces off M6 and M7 from 55 to 116 (trial 19f), and held as FIXED they
+changed none and the route ended clean (trial 19g). The stage counts the
+clock nets and shapes that the route changed, and the clock report judges
+the result.
 Two other forms of the round failed. One held the clock nets as special
 wiring, against which the router checks no corner-spacing or end-of-line
 rule, and on run 14 it left 154 places where signal wires came too close

@@ -4,6 +4,71 @@
 source flow/scripts/back_setup.tcl
 source flow/scripts/clock_nets.tcl
 source flow/scripts/vt_swap.tcl
+# Writes a net's wire again with every path of the given type (ROUTED or
+# FIXED), shape for shape. The detailed router neither rips up nor rewrites
+# a net whose wire starts with a FIXED path, and checks every rule against
+# it as against any regular wire. Returns 1 if the net had a wire.
+proc set_wire_type {net type} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    while {1} {
+        set op [$decoder next]
+        switch -- $op {
+            0  { lappend ops [list path [$decoder getLayer]] }
+            1  { lappend ops [list junction [$decoder getJunctionValue]] }
+            4  { lappend ops [list point {*}[$decoder getPoint]] }
+            5  { lappend ops [list point {*}[$decoder getPoint_ext]] }
+            6  { lappend ops [list via [$decoder getVia]] }
+            7  { lappend ops [list tech_via [$decoder getTechVia]] }
+            8  {
+                # A patch: offsets from the last point, which the binding
+                # reads only from the wire's data after the opcode.
+                set id [$decoder getJunctionId]
+                lappend ops [list rect [$wire getData $id] [$wire getData [expr {$id + 1}]] \
+                                 [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]]]
+            }
+            9  { lappend ops [list iterm [$decoder getITerm]] }
+            10 { lappend ops [list bterm [$decoder getBTerm]] }
+            11 { lappend ops [list rule [$decoder getRule]] }
+            12 { break }
+            default {
+                error "eco: wire of [$net getName] has opcode $op, which set_wire_type does not copy"
+            }
+        }
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    for {set i 0} {$i < [llength $ops]} {incr i} {
+        set item [lindex $ops $i]
+        set kind [lindex $item 0]
+        switch -- $kind {
+            path - junction {
+                set next [lindex $ops [expr {$i + 1}]]
+                if {[lindex $next 0] eq "rule"} {
+                    $encoder newPath [lindex $item 1] $type [lindex $next 1]
+                    incr i
+                } else {
+                    $encoder newPath [lindex $item 1] $type
+                }
+            }
+            point    { $encoder addPoint {*}[lrange $item 1 end] }
+            via      { $encoder addVia [lindex $item 1] }
+            tech_via { $encoder addTechVia [lindex $item 1] }
+            rect     { $encoder addRect {*}[lrange $item 1 end] }
+            iterm    { $encoder addITerm [lindex $item 1] }
+            bterm    { $encoder addBTerm [lindex $item 1] }
+            rule     { error "eco: wire of [$net getName] has a rule that follows no path" }
+        }
+    }
+    $encoder end
+    return 1
+}
+
 set eco_input  $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 load_stage $eco_input
@@ -126,12 +191,11 @@ if {$repair && ($setup < 0 || $hold < 0 || $slews > 0)} {
     # nets without an access point (DRT-1231): on run 11 at
     # u_residence.s5_sum[63]/SI, 26 um from the nearest new cell, and on
     # trial 19a, with every cell's access computed again, at
-    # u_regs.dropped[7]/D in the third iteration. The clock wires stay as
-    # regular wires, so the router checks every rule against them and routes
-    # the signal nets around them in its first iterations. A round that held
-    # them as special wiring instead left spacing faults against them (154 on
-    # run 14), since the router checks no corner or end-of-line rule against
-    # special wiring.
+    # u_regs.dropped[7]/D in the third iteration. The clock wires stay
+    # regular wires (held as FIXED below), so the router checks every rule
+    # against them. A round that held them as special wiring instead left
+    # spacing faults against them (154 on run 14), since the router checks
+    # no corner or end-of-line rule against special wiring.
     set clock_classes [clock_net_classes]
     set touched_names [dict create]
     foreach net $touched {
@@ -182,16 +246,29 @@ if {[info exists touched] && [llength $touched]} {
         odb::dbAccessPoint_destroy $point
     }
 
-    # The router's repair passes rip up every regular wire in a window with a
-    # violation, clock wires included, so the clock wires are compared before
-    # and after, and the clock report judges what the route left.
+    # The router's repair passes rip up every ROUTED wire in a window with a
+    # violation, clock wires included: on trial 19f they changed 78 clock
+    # nets and raised the trunk pieces off M6 and M7 from 55 to 116. The
+    # clock wires are therefore written as FIXED while the router runs, and
+    # as ROUTED again after it. The wires are compared before and after.
     set clock_before [clock_wire_shapes]
+    set fixed {}
+    dict for {name class} $clock_classes {
+        set net [$block findNet $name]
+        if {[set_wire_type $net FIXED]} {
+            lappend fixed $net
+        }
+    }
+    puts "eco: [llength $fixed] clock nets held as FIXED wires"
     detailed_route \
         -output_drc      $back_dir/${eco_output}_drc.rpt \
         -or_seed         42 \
         -droute_end_iter 64 \
         -verbose         1
     set violations [detailed_route_num_drvs]
+    foreach net $fixed {
+        set_wire_type $net ROUTED
+    }
     lassign [clock_wire_changes $clock_before [clock_wire_shapes]] changed_nets changed_pieces
     puts "eco: $changed_nets clock nets changed by the route ($changed_pieces shapes)"
     check_antennas -report_file $back_dir/${eco_output}_antennas.rpt
