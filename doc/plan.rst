@@ -314,6 +314,17 @@ track. Trunk wire on M2 to M5 beyond that reach breaks the clock routing
 rule, and the project's clock report counts every such piece on every
 routed database.
 
+The rule is not met yet. Run 19 leaves 50 trunk pieces beyond that reach,
+most of them 1 to 3 um joins on M3 between the input pins of leaf buffers
+of one trunk net that stand 1.5 to 3 um apart: the global route gives each
+pin's cell a stack of guides from M1 to M5, the stacks of neighbouring pins
+touch, and the detailed router joins the pins through them rather than
+climbing to M6, even with the trunk nets routed alone (runs/README.rst,
+trials 19c to 19e). The fix that follows, not yet built, is in the tree
+stage: leaf buffers of one trunk net either abut, so that their join lies
+within the reach of pin access, or stand far enough apart for the trunk
+layers to be the cheaper way, or are merged into one larger buffer.
+
 With the earlier grid, M7 strap pairs covered 1.18 um of every 5.44 um and
 M6 pairs 0.67 um of every 5.4 um, more than a global-route cell (0.57 um),
 and on run 13 the routed trunk nets still had 98 pieces off M6 and M7 where
