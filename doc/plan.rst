@@ -319,7 +319,7 @@ most of them 1 to 3 um joins on M3 between the input pins of leaf buffers
 of one trunk net that stand 1.5 to 3 um apart: the global route gives each
 pin's cell a stack of guides from M1 to M5, the stacks of neighbouring pins
 touch, and the detailed router joins the pins through them rather than
-climbing to M6, even with the trunk nets routed alone (runs/README.rst,
+climbing to M6, even with the trunk nets routed alone (Grodno-TC runs, section 2,
 trials 19c to 19e). The fix that follows, not yet built, is in the tree
 stage: leaf buffers of one trunk net either abut, so that their join lies
 within the reach of pin access, or stand far enough apart for the trunk

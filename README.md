@@ -94,7 +94,7 @@ is also stated in the Grodno-TC implementation plan, section 1.
 
 | Item | State |
 |---|---|
-| `clock_layers` (own) | Fails at SS and FF on run 19 on layers only: 50 trunk pieces off M6 and M7 (553 of 7,275 um of trunk wire on M2 to M5; 62 on run 16, 159 pieces on run 13) and one leaf piece of 1.71 um on M6. Every clock pin is within 50 ps (37.8 ps at SS, 33.9 ps at FF). Measured cause (runs/README.rst, trials 19c to 19e and the probe of 17h): most pieces are 1 to 3 um joins on M3 between input pins of leaf buffers of one trunk net that stand 1.5 to 3 um apart, which the detailed router makes through the pins' stacked guide cells even when the trunk nets are routed alone. Eight attempts, listed in `signoff/pending`; the fix that follows from the cause (such leaf buffers abutting, spread apart or merged) was not tried |
+| `clock_layers` (own) | Fails at SS and FF on run 19 on layers only: 50 trunk pieces off M6 and M7 (553 of 7,275 um of trunk wire on M2 to M5; 62 on run 16, 159 pieces on run 13) and one leaf piece of 1.71 um on M6. Every clock pin is within 50 ps (37.8 ps at SS, 33.9 ps at FF). Measured cause (Grodno-TC runs, section 2: trials 19c to 19e and the probe of 17h): most pieces are 1 to 3 um joins on M3 between input pins of leaf buffers of one trunk net that stand 1.5 to 3 um apart, which the detailed router makes through the pins' stacked guide cells even when the trunk nets are routed alone. Eight attempts, listed in `signoff/pending`; the fix that follows from the cause (such leaf buffers abutting, spread apart or merged) was not tried |
 | `clock_transition` (tool) | Tried again on run 19 with the command's version 1.6d: `clocks` judged the 5,432 register clock pins at TT only (worst 26.5 ps), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and passes on run 19 |
 | ECO repair round and the clock wires | Run 19 needed none. The round routes every signal net again around the clock wires. Left as ROUTED, the router's repair passes changed 78 clock nets and raised the trunk pieces from 55 to 116 (trial 19f on run 18's database); written as FIXED while the router runs (commit after run 19), they changed none, and the round ended clean with setup +9.7 ps and no slew miss (trial 19g). No sign-off run has taken this round yet |
 | ECO stage crash on stale paths | Run 18's first ECO round stopped on an assertion in OpenSTA when the swap loop read a path found before its swaps; fixed in commit 417b4c9, and run 19's swaps ran through it |
