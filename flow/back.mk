@@ -40,7 +40,7 @@ guides: grt
 	    -o $(BACK_DIR)/11_guides.odb -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-guides
 
 route: guides
-	$(STAGE) route $(BACK_DIR) $(BACK_COMMON) -i flow/scripts/route.tcl \
+	$(STAGE) route $(BACK_DIR) $(BACK_COMMON) $(BACK_CLOCK) -i flow/scripts/route.tcl \
 	    -i $(BACK_DIR)/11_guides.odb \
 	    -o $(BACK_DIR)/12_route.odb -- $(BACK_OPENROAD) flow/scripts/route.tcl
 
