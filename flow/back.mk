@@ -40,12 +40,12 @@ guides: grt
 	    -o $(BACK_DIR)/11_guides.odb -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-guides
 
 route: guides
-	$(STAGE) route $(BACK_DIR) $(BACK_COMMON) $(BACK_CLOCK) -i flow/scripts/route.tcl \
+	$(STAGE) route $(BACK_DIR) $(BACK_COMMON) $(BACK_CLOCK) -i flow/scripts/clock_wires.tcl -i flow/scripts/route.tcl \
 	    -i $(BACK_DIR)/11_guides.odb \
 	    -o $(BACK_DIR)/12_route.odb -- $(BACK_OPENROAD) flow/scripts/route.tcl
 
 eco: route
-	$(STAGE) eco $(BACK_DIR) $(BACK_COMMON) $(BACK_CLOCK) -i flow/scripts/extract.tcl -i flow/scripts/eco.tcl \
+	$(STAGE) eco $(BACK_DIR) $(BACK_COMMON) $(BACK_CLOCK) -i flow/scripts/clock_wires.tcl -i flow/scripts/extract.tcl -i flow/scripts/eco.tcl \
 	    -i flow/scripts/vt_swap.tcl \
 	    -i $(BACK_DIR)/12_route.odb \
 	    -o $(BACK_DIR)/13_eco.odb -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-eco

@@ -3,6 +3,7 @@
 # ==============================================================================
 source flow/scripts/back_setup.tcl
 source flow/scripts/clock_nets.tcl
+source flow/scripts/clock_wires.tcl
 source flow/scripts/vt_swap.tcl
 
 set eco_input  $::env(ECO_INPUT)

@@ -3,6 +3,7 @@
 # ==============================================================================
 source flow/scripts/back_setup.tcl
 source flow/scripts/clock_nets.tcl
+source flow/scripts/clock_wires.tcl
 load_stage 11_guides
 
 set ::clock_tree_built 1
