@@ -314,16 +314,26 @@ track. Trunk wire on M2 to M5 beyond that reach breaks the clock routing
 rule, and the project's clock report counts every such piece on every
 routed database.
 
-The rule is not met yet. Run 19 leaves 50 trunk pieces beyond that reach,
-most of them 1 to 3 um joins on M3 between the input pins of leaf buffers
-of one trunk net that stand 1.5 to 3 um apart: the global route gives each
-pin's cell a stack of guides from M1 to M5, the stacks of neighbouring pins
-touch, and the detailed router joins the pins through them rather than
-climbing to M6, even with the trunk nets routed alone (Grodno-TC runs, section 2,
-trials 19c to 19e). The fix that follows, not yet built, is in the tree
-stage: leaf buffers of one trunk net either abut, so that their join lies
-within the reach of pin access, or stand far enough apart for the trunk
-layers to be the cheaper way, or are merged into one larger buffer.
+Run 19 left 50 trunk pieces beyond that reach, most of them joins of 1 to
+3 um on M2 or M3 between the input pins of two loads of one trunk net that
+stand 1.1 to 2.2 um apart. The detailed router takes such a join in place of
+two via stacks to M6, off its guides, and also with the trunk nets routed
+alone (Grodno-TC runs, section 2, trials 19c to 19h). The route stage
+therefore routes the trunk nets alone first, with routing obstructions on
+M2 to M5 over the whole die except a zone round each trunk pin for its via
+stack. A zone reaches 0.6 um beyond its pin's shape and is narrowed, down
+to 0.2 um, where another trunk pin stands near, so that the zones of two
+pins 0.6 um or more apart keep 0.2 um between them and no wire can join
+them below M6, also not through a third pin's zone. The obstructions go
+once the trunk nets are routed, and the trunk wires are written as FIXED
+while every other net is routed, so that the router's repair passes leave
+them as they are; the stage counts the held trunk nets that the second
+route changed and fails on any. The trunk route ends after 12 passes:
+with the whole die obstructed it stayed at 13 to 17 markers from the fifth
+pass (trial 20e), and a trunk net that a marker names is left as a ROUTED
+wire for the route of every net to mend, so a few such nets may still
+carry a piece. With only the ground between close pins obstructed, the
+trunk route converged and left 6 pieces against 57 (trial 20c).
 
 With the earlier grid, M7 strap pairs covered 1.18 um of every 5.44 um and
 M6 pairs 0.67 um of every 5.4 um, more than a global-route cell (0.57 um),
