@@ -13,7 +13,7 @@ BACK_CLOCK    := -i flow/scripts/clock_nets.tcl
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 BACK_VIEWS    := $(BACK_DIR)/views
 
-.PHONY: back cts cts_repair grt guides route eco final gds views clock_report
+.PHONY: back cts cts_repair grt guides trunks route eco final gds views clock_report
 back: views
 
 # ------------------------------------------------------------------------------
@@ -39,9 +39,14 @@ guides: grt
 	    -i flow/scripts/clock_guides.tcl -i $(BACK_DIR)/11_grt.odb \
 	    -o $(BACK_DIR)/11_guides.odb -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-guides
 
-route: guides
-	$(STAGE) route $(BACK_DIR) $(BACK_COMMON) $(BACK_CLOCK) -i flow/scripts/clock_wires.tcl -i flow/scripts/route.tcl \
+trunks: guides
+	$(STAGE) trunks $(BACK_DIR) $(BACK_COMMON) $(BACK_CLOCK) -i flow/scripts/clock_wires.tcl -i flow/scripts/trunks.tcl \
 	    -i $(BACK_DIR)/11_guides.odb \
+	    -o $(BACK_DIR)/12_trunks.odb -o $(BACK_DIR)/12_trunks_held.txt -- $(BACK_OPENROAD) flow/scripts/trunks.tcl
+
+route: trunks
+	$(STAGE) route $(BACK_DIR) $(BACK_COMMON) $(BACK_CLOCK) -i flow/scripts/clock_wires.tcl -i flow/scripts/route.tcl \
+	    -i $(BACK_DIR)/12_trunks.odb -i $(BACK_DIR)/12_trunks_held.txt \
 	    -o $(BACK_DIR)/12_route.odb -- $(BACK_OPENROAD) flow/scripts/route.tcl
 
 eco: route
