@@ -55,6 +55,66 @@ proc interval_union {intervals} {
     return $union
 }
 
+# An M5 via landing is one M5 track (48 nm pitch, the layer takes wire on
+# its tracks only) whose wire keeps 72 nm from a strap (the spacing of a
+# wide shape) and from a zone's edge (an obstruction is a wide shape too).
+set ::m5_track 48
+set ::m5_landing_margin [expr {72 + 12}]
+
+# The x spans of the supply nets' M5 straps, with their y spans
+proc m5_strap_spans {} {
+    set block [ord::get_db_block]
+    set spans {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+                    lappend spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $spans
+}
+
+# The spans of x where an M5 landing's centre may stand, across y0 to y1
+proc m5_free_spans {straps y0 y1} {
+    set blocked {}
+    foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sy1 >= $y0 && $sy0 <= $y1} {
+            lappend blocked [list [expr {$sx0 - $::m5_landing_margin}] [expr {$sx1 + $::m5_landing_margin}]]
+        }
+    }
+    set free {}
+    set x -1000000000
+    foreach span [interval_union $blocked] {
+        lassign $span a b
+        if {$a > $x} {
+            lappend free [list $x $a]
+        }
+        set x [expr {max($x, $b)}]
+    }
+    lappend free [list $x 1000000000]
+    return $free
+}
+
+# Whether a zone from x0 to x1 holds an M5 track for a landing
+proc m5_landing {free x0 x1} {
+    set lo [expr {$x0 + $::m5_landing_margin}]
+    set hi [expr {$x1 - $::m5_landing_margin}]
+    foreach span $free {
+        lassign $span f0 f1
+        if {min($hi, $f1) - max($lo, $f0) >= $::m5_track} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc trunk_obstructions {trunks} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -86,6 +146,48 @@ proc trunk_obstructions {trunks} {
         lassign $a x0 y0 x1 y1
         lappend zones [list [expr {$x0 - $radius}] [expr {$y0 - $radius}] \
                             [expr {$x1 + $radius}] [expr {$y1 + $radius}]]
+    }
+
+    # Zones under an M5 strap pair. A narrowed zone can lie wholly under a
+    # pair, with no M5 track left for the via stack (run 20: 23 of 1,209
+    # zones, and 10 of the trunk route's 12 violations were their stacks
+    # between or against the straps). Such a zone is widened across x to the
+    # nearer side that holds a free M5 track, if that stays within reach.
+    set widened 0
+    set straps [m5_strap_spans]
+    set reach [ord::microns_to_dbu 0.95]
+    for {set i 0} {$i < [llength $zones]} {incr i} {
+        lassign [lindex $zones $i] zx0 zy0 zx1 zy1
+        lassign [lindex $pins $i] x0 y0 x1 y1
+        set free [m5_free_spans $straps $zy0 $zy1]
+        if {[m5_landing $free $zx0 $zx1]} {
+            continue
+        }
+        set best {}
+        foreach span $free {
+            lassign $span f0 f1
+            # Right of the zone: its right edge must take a track beyond f0
+            if {$f1 > $zx1 - $::m5_landing_margin && $f1 - $f0 >= $::m5_track} {
+                set right [expr {$f0 + $::m5_track + $::m5_landing_margin}]
+                if {$right > $zx1 && $right - $x1 <= $reach &&
+                    [m5_landing $free $zx0 $right] &&
+                    ($best eq "" || $right - $zx1 < [lindex $best 0])} {
+                    set best [list [expr {$right - $zx1}] $zx0 $right]
+                }
+            }
+            if {$f0 < $zx0 + $::m5_landing_margin && $f1 - $f0 >= $::m5_track} {
+                set left [expr {$f1 - $::m5_track - $::m5_landing_margin}]
+                if {$left < $zx0 && $x0 - $left <= $reach &&
+                    [m5_landing $free $left $zx1] &&
+                    ($best eq "" || $zx0 - $left < [lindex $best 0])} {
+                    set best [list [expr {$zx0 - $left}] $left $zx1]
+                }
+            }
+        }
+        if {$best ne ""} {
+            lset zones $i [list [lindex $best 1] $zy0 [lindex $best 2] $zy1]
+            incr widened
+        }
     }
 
     # The die less the zones, as boxes in slabs across x. An interval that
@@ -138,8 +240,8 @@ proc trunk_obstructions {trunks} {
             lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
         }
     }
-    puts [format "trunk_obstructions: %d trunk pins, %d zones narrowed, %d boxes on each of M2 to M5" \
-        [llength $pins] $narrowed [llength $boxes]]
+    puts [format "trunk_obstructions: %d trunk pins, %d zones narrowed, %d widened beside M5 straps, %d boxes on each of M2 to M5" \
+        [llength $pins] $narrowed $widened [llength $boxes]]
     return $obstructions
 }
 
