@@ -13,7 +13,7 @@ BACK_CLOCK    := -i flow/scripts/clock_nets.tcl
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 BACK_VIEWS    := $(BACK_DIR)/views
 
-.PHONY: back cts cts_repair grt guides trunks route eco final gds views clock_report
+.PHONY: back cts cts_repair grt guides trunks trunk_repair route eco final gds views clock_report
 back: views
 
 # ------------------------------------------------------------------------------
@@ -44,9 +44,15 @@ trunks: guides
 	    -i $(BACK_DIR)/11_guides.odb \
 	    -o $(BACK_DIR)/12_trunks.odb -o $(BACK_DIR)/12_trunks_held.txt -- $(BACK_OPENROAD) flow/scripts/trunks.tcl
 
-route: trunks
-	$(STAGE) route $(BACK_DIR) $(BACK_COMMON) $(BACK_CLOCK) -i flow/scripts/clock_wires.tcl -i flow/scripts/route.tcl \
+trunk_repair: trunks
+	$(STAGE) trunk_repair $(BACK_DIR) $(BACK_COMMON) $(BACK_CLOCK) -i flow/scripts/clock_wires.tcl -i flow/scripts/trunk_repair.tcl \
 	    -i $(BACK_DIR)/12_trunks.odb -i $(BACK_DIR)/12_trunks_held.txt \
+	    -o $(BACK_DIR)/12_trunk_repair.odb -o $(BACK_DIR)/12_trunk_repair_held.txt \
+	    -- $(BACK_OPENROAD) flow/scripts/trunk_repair.tcl
+
+route: trunk_repair
+	$(STAGE) route $(BACK_DIR) $(BACK_COMMON) $(BACK_CLOCK) -i flow/scripts/clock_wires.tcl -i flow/scripts/route.tcl \
+	    -i $(BACK_DIR)/12_trunk_repair.odb -i $(BACK_DIR)/12_trunk_repair_held.txt \
 	    -o $(BACK_DIR)/12_route.odb -- $(BACK_OPENROAD) flow/scripts/route.tcl
 
 eco: route

@@ -1,15 +1,16 @@
 # ==============================================================================
 # route.tcl  Detailed route of every net and antenna check
 # ==============================================================================
-# Starts from the trunk stage's database, in which the trunk nets that their
-# own route left clean are FIXED wires (see trunks.tcl). The detailed router
+# Starts from the trunk repair stage's database, in which the trunk nets that
+# their own routes left clean are FIXED wires (see trunks.tcl and
+# trunk_repair.tcl). The detailed router
 # neither rips up nor rewrites a FIXED wire and checks every rule against it,
 # so these nets keep their wires while every other net is routed; the stage
 # fails if one of them changes all the same.
 source flow/scripts/back_setup.tcl
 source flow/scripts/clock_nets.tcl
 source flow/scripts/clock_wires.tcl
-load_stage 12_trunks
+load_stage 12_trunk_repair
 
 set ::clock_tree_built 1
 read_mode func
@@ -17,7 +18,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 set fixed {}
-set stream [open $back_dir/12_trunks_held.txt]
+set stream [open $back_dir/12_trunk_repair_held.txt]
 while {[gets $stream name] >= 0} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
