@@ -318,22 +318,37 @@ Run 19 left 50 trunk pieces beyond that reach, most of them joins of 1 to
 3 um on M2 or M3 between the input pins of two loads of one trunk net that
 stand 1.1 to 2.2 um apart. The detailed router takes such a join in place of
 two via stacks to M6, off its guides, and also with the trunk nets routed
-alone (Grodno-TC runs, section 2, trials 19c to 19h). The route stage
+alone (Grodno-TC runs, section 2, trials 19c to 19h). The trunk stage
 therefore routes the trunk nets alone first, with routing obstructions on
 M2 to M5 over the whole die except a zone round each trunk pin for its via
 stack. A zone reaches 0.6 um beyond its pin's shape and is narrowed, down
 to 0.2 um, where another trunk pin stands near, so that the zones of two
 pins 0.6 um or more apart keep 0.2 um between them and no wire can join
-them below M6, also not through a third pin's zone. The obstructions go
-once the trunk nets are routed, and the trunk wires are written as FIXED
-while every other net is routed, so that the router's repair passes leave
-them as they are; the stage counts the held trunk nets that the second
-route changed and fails on any. The trunk route ends after 12 passes:
-with the whole die obstructed it stayed at 13 to 17 markers from the fifth
-pass (trial 20e), and a trunk net that a marker names is left as a ROUTED
-wire for the route of every net to mend, so a few such nets may still
-carry a piece. With only the ground between close pins obstructed, the
-trunk route converged and left 6 pieces against 57 (trial 20c).
+them below M6, also not through a third pin's zone. A zone that then lies
+wholly under an M5 strap pair, with no M5 track left for its stack's
+landing, is widened across x to the nearer side that has one, within
+0.95 um of the pin (47 of 1,209 zones on run 21): without that, every one
+of the 12 markers left by run 20's trunk route was on a net with a pin
+under such a pair, nine of them via stacks between or against its straps,
+and with it the trunk route of run 21 ended with no marker. A trunk net that a marker names after the 12 passes of
+the trunk route is left as a ROUTED wire for the route of every net to
+mend; the others are written as FIXED wires.
+
+A net can still pass from its pin's zone into the zone of another net's pin
+nearby and climb there: on run 21 one net of 234 ran 1.24 um along M2 from
+a buffer's input under a strap pair into the zone of the same buffer's
+output. The trunk repair stage finds every trunk net with a piece beyond
+pin access by the clock report's rule, takes up its wire and routes it
+again alone, with the other trunk nets held as FIXED wires and M2 to M5
+obstructed except round its own pins (no marker and no such net left on
+run 21's trunk route, trial 22).
+
+The route of every net then starts from that database in a session of its
+own, since the detailed router keeps its copy of the design from one call
+to the next in a session and does not take back the nets that the trunk
+route set aside (run 20 stopped there on DRT-0218). The router neither rips
+up nor rewrites a FIXED wire, and the route stage counts the held trunk
+nets that it changed and fails on any.
 
 With the earlier grid, M7 strap pairs covered 1.18 um of every 5.44 um and
 M6 pairs 0.67 um of every 5.4 um, more than a global-route cell (0.57 um),
