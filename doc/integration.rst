@@ -16,36 +16,37 @@ two copies, one per 200G line group. Its ports and behaviour are specified
 in the Grodno-TC interface specification, and its pipeline, floorplan and
 clock tree in the Grodno-TC implementation plan.
 
-The figures below come from run 13, the closing run. Its back end was
-built by ``make signoff`` from a clean checkout of commit fb13d8e, and
-``make signoff`` at commit 23fbac8, which changed only the open items and
-documents, found every stage up to date. The block passes the sign-off
-command on run 13 (SIGNOFF PASS, 28 checks passed).
+The views for hand-off are those of release 1.1 (run 22, the flow of
+commit b9e676e). The block is signed off on that run: it passes the
+sign-off command (SIGNOFF PASS, 28 checks passed) and the project's clock
+report at SS and FF, with setup +4.9 ps and hold +10.6 ps at FF. Run 22
+took its stages up to the guides from run 20 and its trunk stage from run
+21, each up to date by its inputs' content (Grodno-TC runs, section 2).
 
-The views described here are those of release 1.0 (commit 23fbac8, run
-13). The flow of the current tree was built as run 19 (``make signoff``
-from a clean checkout of commit 748637a, its ECO stage run with the script
-of commit a2a03af), which also passes the sign-off command (SIGNOFF PASS,
-28 checks passed) but is not a release, because its clock report fails on
-layers (section 7.1). Its grid carries no straps on M6 and M7, only the
-0.60 um landing pads of eight-row via stacks from the M5 straps to the M8
-mesh, so the chip sees the same M8 and M9 supply pins and the same M1 to
-M7 obstruction in the LEF. Its static drop is 1.78% on VDD and 1.29% on
-VSS, its port skew 18.9 ps at SS, its setup +8.9 ps and its hold at FF
-+10.0 ps. Every clock pin is within 50 ps (37.8 ps at SS, 33.9 ps at FF),
-and its registers' clock arrivals spread over 137.9 ps at SS, the latest
-at 424.7 ps. Its Liberty models passed the abstract check at SS and FF,
-the worst figure being the earliest output change, 25.1 ps late at SS
-against 30 ps (``out_data[151]``). Its views were built but are not for
-hand-off.
+Its grid carries no straps on M6 and M7, only the 0.60 um landing pads of
+eight-row via stacks from the M5 straps to the M8 mesh, so the chip sees
+the same M8 and M9 supply pins and the same M1 to M7 obstruction in the
+LEF as in release 1.0. Inside the block, M6 and M7 carry the clock trunks
+(6,946.8 um of the 7,299.5 um of trunk wire; the rest is pin access within
+1 um of a pin) and signal wire (23,707 um on M6 and 4,089 um on M7 in all,
+clock included). Its static drop is 1.78% on VDD and 1.29% on VSS, its
+port skew on ``clk`` 19.4 ps at SS, and every clock pin is within 50 ps
+(38.4 ps at SS, 30.8 ps at FF). The late rising clock arrivals at its
+register and macro clock pins, as the clock report times them under the
+functional SDC, spread over
+139.2 ps at SS (287.8 to 427.1 ps, mean 313.2 ps) and 91.6 ps at FF (176.5
+to 268.1 ps, mean 193.5 ps); ``pclk``'s over 15.4 ps at SS (123.2 to
+138.7 ps) and 9.8 ps at FF (73.9 to 83.7 ps). Its Liberty models passed
+the abstract check at SS and FF, the worst figure being the earliest
+output change, 25.3 ps late at SS against 30 ps (``out_data[151]``).
 
-The project's clock report fails on run 13 at SS and at FF. It finds 159
-pieces of clock wire off their layers beyond pin access, 158 of them trunk
-wire off M6 and M7 and one a 0.56 um leaf piece on M6, and a worst clock
-transition of 57.0 ps at SS and 54.5 ps at FF against 50 ps. The trunk
-layer rule of the long-life set-up is therefore not met, and the leaf
-piece and the transitions also break its leaf layer rule and its clock
-transition limit (section 7.1). The clock report is the one open item.
+The tables of sections 3 to 6 (pins, insertion delay, port requirements
+and the model's limits) give the figures of run 13, release 1.0, and were
+not measured again on run 22, except the pin table: ``scripts/pin_table.tcl``
+on run 22's final database gives the same rows. The clock tree has
+changed since run 13, so the insertion delay and the port requirements of
+release 1.1 are those of its Liberty models and its flat netlist, not of
+those tables.
 
 2 Views
 =======
@@ -393,7 +394,8 @@ kit's own transition limits stay in force beside those of the set-up.
 The clock routing of the Long-life grade (trunk nets on M6 and M7, leaf
 nets on M2 to M5) is made by the flow's clock routing and not by the
 script, where the kit's platform routes clocks on M4 to M7. It is
-measured by the project's clock report, which fails on run 13 (section 1).
+measured by the project's clock report, which failed on run 13 (release
+1.0) and passes at SS and FF on run 22 (release 1.1, section 1).
 
 7.2 Use at the chip
 -------------------
