@@ -16,8 +16,8 @@ two copies, one per 200G line group. Its ports and behaviour are specified
 in the Grodno-TC interface specification, and its pipeline, floorplan and
 clock tree in the Grodno-TC implementation plan.
 
-The views for hand-off are those of release 1.1 (run 22, the flow of
-commit b9e676e). The block is signed off on that run: it passes the
+The views for hand-off are those of release 1.1 (commit bc12c87, run 22,
+whose flow is that of commit b9e676e). The block is signed off on that run: it passes the
 sign-off command (SIGNOFF PASS, 28 checks passed) and the project's clock
 report at SS and FF, with setup +4.9 ps and hold +10.6 ps at FF. Run 22
 took its stages up to the guides from run 20 and its trunk stage from run

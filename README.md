@@ -18,9 +18,8 @@ unit of the flops or macros nearest to it in the netlist. Clock tree cells are
 black, and the M8 and M9 straps are shown faintly. The same drawing of run 13,
 release 1.0, was this picture until run 22.
 
-**Release 1.1 (run 22, flow of commit b9e676e; the release commit is given
-in the release table below) is the latest release, and the block is signed
-off on it:** the sign-off command passes (`SIGNOFF PASS grodno_tc: 28
+**Release 1.1 (commit bc12c87, run 22) is the latest release, and the
+block is signed off on it:** the sign-off command passes (`SIGNOFF PASS grodno_tc: 28
 passed`) and so does every own check, the clock-layer report at SS and FF
 included (no clock wire off its layers beyond pin access, worst clock pin
 38.4 ps at SS and 30.8 ps at FF against 50 ps), with clean routing and
@@ -35,7 +34,8 @@ How run 22 was built: `make signoff` ran in a checkout of commit b9e676e
 whose build folder held the stages from synthesis to the guides from run
 20 (a clean checkout with an empty build folder) and the trunk stage from
 run 21, each up to date by its inputs' content, and ran every stage from
-the trunk repair on. Run 23, `make signoff` from a clean checkout of the
+the trunk repair on. Commit bc12c87 changes no flow file: `make views` at
+bc12c87 in run 22's build folder finds every stage up to date. Run 23, `make signoff` from a clean checkout of the
 same commit with an empty build folder, gave byte-identical netlist and
 databases through the tree repair and was stopped there for lack of time,
 so no single `make signoff` from an empty build folder has yet run the
@@ -48,7 +48,7 @@ wire off their layers, worst clock pin 57.0 ps at SS).
 | Release | Commit | Run | Sign-off command | Clock report | Signed off |
 |---|---|---|---|---|---|
 | 1.0 | 23fbac8 | 13 | SIGNOFF PASS, 28 passed | fails at SS and FF | no |
-| 1.1 | the commit that adds this row | 22 | SIGNOFF PASS, 28 passed | passes at SS and FF | yes |
+| 1.1 | bc12c87 | 22 | SIGNOFF PASS, 28 passed | passes at SS and FF | yes |
 
 The table below gives each target with its figure and the run that made
 it: run 22 for release 1.1, with run 19 (the tree before the trunk
