@@ -40,13 +40,11 @@ to 268.1 ps, mean 193.5 ps); ``pclk``'s over 15.4 ps at SS (123.2 to
 the abstract check at SS and FF, the worst figure being the earliest
 output change, 25.3 ps late at SS against 30 ps (``out_data[151]``).
 
-The tables of sections 3 to 6 (pins, insertion delay, port requirements
-and the model's limits) give the figures of run 13, release 1.0, and were
-not measured again on run 22, except the pin table: ``scripts/pin_table.tcl``
-on run 22's final database gives the same rows. The clock tree has
-changed since run 13, so the insertion delay and the port requirements of
-release 1.1 are those of its Liberty models and its flat netlist, not of
-those tables.
+The figures of sections 2 to 11 are those of run 22. The tables of
+sections 4, 5 and 6.2 are printed by ``scripts/integration_tables.py``
+from the abstract check's files and the Liberty models of run 22
+(``python3 scripts/integration_tables.py build/checks/abstract_check
+build/back/views`` after ``make abstract_check``).
 
 2 Views
 =======
@@ -72,13 +70,13 @@ Set-up     ``constraints/long_life.tcl``                     all         both   
 
 The SS corner is 0.63 V and 100 C, and the FF corner 0.77 V and 0 C. The
 ``views`` stage places a copy of both SDC files and of the set-up beside
-the Liberty models. The contents of the views in run 13 are as follows.
+the Liberty models. The contents of the views in run 22 are as follows.
 
 * The GDS is streamed from the final DEF with the kit's cell layouts. The
   cells of ``fakeregfile_128x64`` and ``fakeram7_128x64`` are empty,
   because the kit ships no layout for them.
-* The netlist holds 46,273 logic cells, 526 tie cells, the eight macros
-  and 244,160 tap and filler cells, and has no supply ports.
+* The netlist holds 46,357 logic cells, 526 tie cells, the eight macros
+  and 243,927 tap and filler cells, and has no supply ports.
 * The kit has one set of extraction rules, so the two SPEF files differ
   only in their date line.
 * The LEF gives each of the 823 signal pins as one rectangle on its edge,
@@ -120,7 +118,7 @@ polygon.
 Signal wiring stays on M7 and below, the pins use M4 to M7, and M8 and M9
 carry only power. The pins are given
 in the following table, which ``scripts/pin_table.tcl`` generates from the
-final database of run 13 (``openroad -exit -no_init
+final database of run 22 (``openroad -exit -no_init
 scripts/pin_table.tcl``). A position is the centre of the pin along its
 edge, y on the west, east and vertical notch edges and x on the others.
 
@@ -174,7 +172,7 @@ asynchronously at its pin and synchronized inside, so its clock must run
 while the reset is held.
 
 The insertion delay that the chip sees is given in the following table,
-from the flat timing of run 13 with the long-life derates. It is the
+from the flat timing of run 22 with the long-life derates. It is the
 arrival of the rising clock edge at the register clock pins, the macros
 aside, counted from the edge at the input of the driver that the SDC puts
 on the clock pin (BUFx8 on ``clk``, BUFx4 on ``pclk``). The mean is the
@@ -184,11 +182,15 @@ are written without derates and are given beside it for the rising edge.
 =========  ======  =========  ========  ===========  =====================
 Clock      Corner  Least      Mean      Greatest     Liberty, min to max
 =========  ======  =========  ========  ===========  =====================
-``clk``    SS      236.6 ps   284.9 ps  368.6 ps     240.8 to 321.5 ps
-``clk``    FF      145.6 ps   176.8 ps  237.1 ps     151.4 to 211.9 ps
-``pclk``   SS      98.2 ps    120.6 ps  137.5 ps     91.3 to 108.2 ps
-``pclk``   FF      59.3 ps    72.5 ps   83.1 ps      56.7 to 67.6 ps
+``clk``    SS      230.2 ps   281.8 ps  427.1 ps     234.3 to 374.7 ps
+``clk``    FF      142.3 ps   174.7 ps  268.1 ps     148.0 to 239.9 ps
+``pclk``   SS      99.0 ps    120.9 ps  138.7 ps     91.6 to 108.7 ps
+``pclk``   FF      59.8 ps    72.7 ps   83.7 ps      57.0 to 67.9 ps
 =========  ======  =========  ========  ===========  =====================
+
+The least and greatest figures take the early and the late arrival of each
+pin. Section 1 gives the late arrivals alone, macros included, as the
+clock report measures them.
 
 5 Port budgets
 ==============
@@ -219,7 +221,7 @@ bounded from the pin to their synchronizer by one cycle of their own clock,
 without clock latency and without a hold check.
 
 What the block requires at its pins is given in the following table, from
-the flat timing of run 13 with the long-life derates. An input must arrive
+the flat timing of run 22 with the long-life derates. An input must arrive
 the setup figure before the capturing edge and hold for the hold figure
 after it. An output changes between the earliest and the latest
 clock-to-output figure after the launching edge. All figures include the
@@ -230,22 +232,22 @@ ports.
 ====================  ========  ==========  ==========
 Ports                 Figure    SS          FF
 ====================  ========  ==========  ==========
-``in_*``              setup     211.8 ps    115.5 ps
-``in_*``              hold      201.5 ps    139.4 ps
-``tod_*``             setup     97.8 ps     17.5 ps
-``tod_*``             hold      193.8 ps    140.3 ps
-APB inputs            setup     160.1 ps    83.4 ps
-APB inputs            hold      46.5 ps     42.7 ps
-``scan_in[7]``        setup     82.5 ps     40.8 ps
-``scan_in[7]``        hold      44.3 ps     39.4 ps
-other ``scan_in``     setup     132.3 ps    25.8 ps
-other ``scan_in``     hold      204.3 ps    141.2 ps
-``out_*``             latest    555.6 ps    326.7 ps
-``out_*``             earliest  381.9 ps    228.6 ps
-APB outputs           latest    320.2 ps    176.5 ps
-APB outputs           earliest  199.0 ps    112.4 ps
-``scan_out``          latest    529.0 ps    310.8 ps
-``scan_out``          earliest  360.4 ps    210.0 ps
+``in_*``              setup     216.4 ps    119.4 ps
+``in_*``              hold      198.7 ps    138.6 ps
+``tod_*``             setup     87.4 ps     17.9 ps
+``tod_*``             hold      192.9 ps    133.7 ps
+APB inputs            setup     161.8 ps    83.4 ps
+APB inputs            hold      45.3 ps     41.6 ps
+``scan_in[7]``        setup     82.1 ps     40.8 ps
+``scan_in[7]``        hold      44.5 ps     39.3 ps
+other ``scan_in``     setup     88.5 ps     13.6 ps
+other ``scan_in``     hold      192.4 ps    137.4 ps
+``out_*``             latest    524.3 ps    301.2 ps
+``out_*``             earliest  361.3 ps    218.6 ps
+APB outputs           latest    301.7 ps    164.6 ps
+APB outputs           earliest  197.2 ps    111.5 ps
+``scan_out``          latest    539.5 ps    315.5 ps
+``scan_out``          earliest  353.7 ps    205.6 ps
 ====================  ========  ==========  ==========
 
 6 Timing abstract
@@ -269,7 +271,7 @@ model's clock-to-output arcs like those of any cell, but it derates no setup
 or hold value. The ``views`` stage therefore moves each setup and hold
 value by what the long-life set-up adds to it, measured on the flat block,
 and leaves the clock-to-output tables without derates. It also gives VDD
-and VSS as supply pins. In run 13 it moved 1,912 setup and hold values
+and VSS as supply pins. In run 22 it moved 1,912 setup and hold values
 in the model of each corner.
 
 The model has the following limits, which the chip must allow for.
@@ -277,13 +279,13 @@ The model has the following limits, which the chip must allow for.
 * Each output has one clock-to-output table, taken from its latest path.
   The chip derates it by 0.95 for the earliest change, while the flat
   block's earliest change comes by a faster path and with its clock cells
-  at 0.92, so the model gives the earliest change up to 28.35 ps late at SS
-  and 18.49 ps late at FF (run 13). The chip adds 30 ps of hold margin on
+  at 0.92, so the model gives the earliest change up to 25.28 ps late at SS
+  and 16.25 ps late at FF (run 22). The chip adds 30 ps of hold margin on
   paths launched at the block's outputs, or times them with the flat
   netlist.
 * The arcs take a sharp edge at ``clk`` and ``pclk``. With the SDC's
-  drivers the flat block's outputs are up to 6.74 ps later on ``clk`` and
-  10.41 ps later on ``pclk`` at SS (run 13).
+  drivers the flat block's outputs are up to 6.93 ps later on ``clk`` and
+  10.60 ps later on ``pclk`` at SS (run 22).
 * ``scan_en`` and ``scan_mode`` have no arcs, because they are constant in
   functional mode. Scan shift is timed with the flat netlist, its SPEF and
   ``constraints/scan_shift.sdc``.
@@ -328,28 +330,28 @@ that the chip adds at the block's outputs (section 6.1). The reset pins are
 reported and not judged.
 
 The models of run 11 failed the check at both corners, because their
-setup and hold values lacked the long-life derates. The models of run 13
-pass it at SS and at FF. Their results are given in the following table as
-the worst difference of each group in ps, positive where the model promises
-the chip more than the flat block gives.
+setup and hold values lacked the long-life derates. Those of run 13 and of
+run 22 pass it at SS and at FF. The results of run 22 are given in the
+following table as the worst difference of each group in ps, positive
+where the model promises the chip more than the flat block gives.
 
 =========  ========================  ==========  ==========
 Group      Figure                    SS          FF
 =========  ========================  ==========  ==========
-``in``     setup                     +2.85       +2.44
-``in``     hold                      +3.04       -1.60
-``tod``    setup                     +0.95       +1.94
-``tod``    hold                      +3.03       -0.98
-``out``    latest clock-to-output    +6.74       -1.62
-``out``    earliest clock-to-output  +28.35      +18.49
-``apb``    setup                     -1.80       -0.45
-``apb``    hold                      +6.75       +2.58
-``apb``    latest clock-to-output    +10.41      +5.29
-``apb``    earliest clock-to-output  +11.99      +6.42
-``scan``   setup                     +2.84       +2.50
-``scan``   hold                      +6.75       +2.57
-``scan``   latest clock-to-output    +5.15       -1.51
-``scan``   earliest clock-to-output  +25.33      +16.84
+``in``     setup                     +3.10       +2.42
+``in``     hold                      +2.93       -1.54
+``tod``    setup                     +1.12       +1.96
+``tod``    hold                      +2.91       -0.99
+``out``    latest clock-to-output    +6.93       +1.87
+``out``    earliest clock-to-output  +25.28      +16.25
+``apb``    setup                     -1.98       -0.51
+``apb``    hold                      +6.93       +2.63
+``apb``    latest clock-to-output    +10.60      +5.34
+``apb``    earliest clock-to-output  +11.83      +6.32
+``scan``   setup                     +3.51       +2.70
+``scan``   hold                      +6.93       +2.63
+``scan``   latest clock-to-output    +4.94       -1.38
+``scan``   earliest clock-to-output  +22.80      +14.89
 =========  ========================  ==========  ==========
 
 7 Long-life set-up
@@ -426,10 +428,10 @@ VDD at (15 + 40i, 15 + 40j) um and VSS offset by half a pitch in both axes.
 The bumps over the notch belong to the time-of-day unit. Each net has
 vertical M9 straps and horizontal M8 straps, 1.6 um wide on an 8 um pitch,
 and each M9 strap of a net passes under its bump sites. The sign-off's drop
-analysis of run 13 feeds VDD at 57 points and VSS at 39 points under the
+analysis of run 22 feeds VDD at 57 points and VSS at 39 points under the
 bumps.
 
-The static drop of run 13 is given in the following table. It was found
+The static drop of run 22 is given in the following table. It was found
 at the typical corner (0.7 V) on the workload run, 84.5 mW, with 2.5 mW
 added to each macro's Liberty power. The block's drop adds to the chip's,
 so the chip keeps its own share below what the block leaves of the 2%
@@ -438,18 +440,22 @@ budget of each rail.
 =====  =====  ======================================================  ============  ==============
 Rail   Drop   Worst point                                             Share of 2%   Left to chip
 =====  =====  ======================================================  ============  ==============
-VDD    1.25%  ``u_context.u_carry_ram0.u_ram`` at (35.0, 81.9) um     62%           0.75%, 5.3 mV
-VSS    1.01%  ``u_context.u_regen_ram.u_ram`` at (165.6, 41.5) um     50%           0.99%, 6.9 mV
+VDD    1.78%  ``u_context.u_carry_ram0.u_ram`` at (35.0, 81.9) um     89%           0.22%, 1.5 mV
+VSS    1.29%  ``u_context.u_regen_ram.u_ram`` at (165.6, 41.5) um     64%           0.71%, 5.0 mV
 =====  =====  ======================================================  ============  ==============
 
-Of the 84.5 mW, 55.0 mW is in the macros, 8.6 mW in the clock network and
-1.1 mW leakage.
+Of the 84.5 mW, 55.0 mW is in the macros, 8.7 mW in the clock network and
+1.1 mW leakage. Run 13's grid, with M6 and M7 strap pairs, dropped 1.25% on
+VDD and 1.01% on VSS. Release 1.1 gave M6 and M7 to the clock trunks and
+keeps only via stacks there (section 1), which leaves the chip 0.22% of
+VDD's budget at the worst point, over the macro
+``u_context.u_carry_ram0.u_ram``.
 
 9 Test
 ======
 
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-6 hold 340 flip-flops and chains 7 to 15 hold 339 (run 13). Chain 7 starts
+6 hold 340 flip-flops and chains 7 to 15 hold 339 (run 22). Chain 7 starts
 on the ``pclk`` flip-flops and passes to the ``clk`` flip-flops through the
 lockup latch ``scan_lockup_7``, so ``scan_in[7]`` is timed against
 ``pclk``. ``scan_out`` carries the last flip-flop of its chain in every
@@ -473,7 +479,7 @@ The chip must respect the following keep-outs.
   these layers over the block is limited to its own supply mesh on the
   same straps.
 * The notch belongs to the chip, and the block has no geometry in it on
-  any layer. The LEF of run 13 blocks none of it (section 2).
+  any layer. The LEF of run 22 blocks none of it (section 2).
 * Each pin is reached from outside the outline on its own layer, the
   time-of-day pins from within the notch.
 
@@ -484,12 +490,14 @@ The kit's SRAM macros have only a typical Liberty view (0.7 V, 25 C), which
 is read at every corner with the macro derates of section 7. The following
 figures rest on it and are therefore estimates.
 
-* The block's internal slack, +3.2 ps setup at SS and +9.0 ps hold at FF
-  in run 13, which includes paths to and from the macros.
+* The block's internal slack, +4.9 ps setup at SS and +10.6 ps hold at FF
+  in run 22, which includes paths to and from the macros.
 * The power of section 8, 55.0 mW of which is the macros' Liberty power
   and the 2.5 mW added to each, and the static drop computed from it.
 
-In the flat timing of run 13 at SS and at FF, the worst setup and hold
+In the flat timing of run 22 at SS and at FF, the worst setup and hold
 path of every port and transition neither starts nor ends at a macro nor
 passes through one, so the port figures of sections 5 and 6 do not rest on
-the macros.
+the macros. The abstract check's flat sessions list such paths in
+``flat_slow_macros.tsv`` and ``flat_fast_macros.tsv``, and both lists are
+empty for run 22.

@@ -186,6 +186,25 @@ proc clock_name {clock} {
     return [expr {$clock eq "" ? "-" : [get_name $clock]}]
 }
 
+# Macros that a port's worst path starts at, ends at or passes through, so
+# that the integration notes can say which port figures rest on the macros'
+# typical-only views. The flat view alone has macro instances.
+set ::macro_paths {}
+proc path_macros {end} {
+    set macros {}
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $::macro_masters} {
+            lappend macros [get_full_name $cell]
+        }
+    }
+    return [lsort -unique $macros]
+}
+
 proc port_figures {port direction} {
     set rows {}
     foreach transition {rise fall} {
@@ -219,12 +238,15 @@ proc port_figures {port direction} {
                     set kind [expr {$side eq "max" ? "output_max" : "output_min"}]
                 }
                 if {$worst eq "" || ($least ? $figure < [lindex $worst 0] : $figure > [lindex $worst 0])} {
-                    set worst [list $figure $kind $clock]
+                    set worst [list $figure $kind $clock [path_macros $end]]
                 }
             }
             if {$worst ne ""} {
-                lassign $worst figure kind clock
+                lassign $worst figure kind clock macros
                 lappend rows [format "%s\t%s\t%s\t%s\t%.2f" [get_full_name $port] $kind $transition $clock $figure]
+                foreach macro $macros {
+                    lappend ::macro_paths [format "%s\t%s\t%s\t%s" [get_full_name $port] $kind $transition $macro]
+                }
             }
         }
     }
@@ -250,6 +272,13 @@ foreach port [lsort -dictionary -unique [lmap object [get_ports *] {get_full_nam
     set object [get_ports $port]
     set direction [get_property $object direction]
     lappend rows {*}[port_figures $object $direction]
+}
+
+if {$view eq "flat"} {
+    set stream [open [file rootname $output]_macros.tsv w]
+    puts -nonewline $stream [join $::macro_paths \n]
+    close $stream
+    puts "abstract_check: [llength $::macro_paths] worst port paths of the flat view at $corner touch a macro, listed in [file rootname $output]_macros.tsv"
 }
 
 # ------------------------------------------------------------------------------

@@ -172,6 +172,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 kit as installed.
 | `make clock_report` | Clock wire by layer and worst transition against both limits |
 | `make layout_png` | Layout picture of the final database in `build/back/grodno_tc_layout.png` |
 | `make abstract_check` | Liberty abstracts against flat timing at SS and FF |
+| `python3 scripts/integration_tables.py build/checks/abstract_check build/back/views` | Tables of the integration notes' sections 4, 5 and 6.2 from the abstract check's files and the Liberty models; stops on a missing file, an unparsed line or a port in no group |
 | `make slew_estimate` | Global-route slew estimate against the first extraction |
 
 ## Documents
