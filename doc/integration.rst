@@ -22,6 +22,10 @@ sign-off command (SIGNOFF PASS, 28 checks passed) and the project's clock
 report at SS and FF, with setup +4.9 ps and hold +10.6 ps at FF. Run 22
 took its stages up to the guides from run 20 and its trunk stage from run
 21, each up to date by its inputs' content (Grodno-TC runs, section 2).
+Run 24, one ``make signoff`` from a clean checkout of the same flow with an
+empty build folder, built the same views byte for byte (the SPEF date line
+and the GDS time stamps aside) and passed every check with the same
+figures.
 
 Its grid carries no straps on M6 and M7, only the 0.60 um landing pads of
 eight-row via stacks from the M5 straps to the M8 mesh, so the chip sees

@@ -35,11 +35,13 @@ whose build folder held the stages from synthesis to the guides from run
 20 (a clean checkout with an empty build folder) and the trunk stage from
 run 21, each up to date by its inputs' content, and ran every stage from
 the trunk repair on. Commit bc12c87 changes no flow file: `make views` at
-bc12c87 in run 22's build folder finds every stage up to date. Run 23, `make signoff` from a clean checkout of the
-same commit with an empty build folder, gave byte-identical netlist and
-databases through the tree repair and was stopped there for lack of time,
-so no single `make signoff` from an empty build folder has yet run the
-whole flow of this commit (see Open items).
+bc12c87 in run 22's build folder finds every stage up to date. Run 24 is
+one `make signoff` from a clean checkout of commit cd014f4 (the same flow
+files) with an empty build folder. It ran every stage in 3 h 33 min at
+eight threads and built byte-identical databases, netlist, LEF, Liberty
+models and SPEF (date line aside) and GDS (time stamps aside), and every
+check passed with the same figures (`runs/run24_signoff.txt`). Each
+figure of run 22 below is therefore also run 24's.
 
 Release 1.0 (commit 23fbac8, run 13) passed the sign-off command but was
 not signed off, because its clock-layer report failed (159 pieces of clock
@@ -51,37 +53,37 @@ wire off their layers, worst clock pin 57.0 ps at SS).
 | 1.1 | bc12c87 | 22 | SIGNOFF PASS, 28 passed | passes at SS and FF | yes |
 
 The table below gives each target with its figure and the run that made
-it: run 22 for release 1.1, with run 19 (the tree before the trunk
+it: runs 22 and 24 for release 1.1, with run 19 (the tree before the trunk
 stages) and run 13 (release 1.0) beside it where they differ.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS/TT/FF, long-life derates | 0 ps or more | +4.9 ps, func at SS, at `u_counters.update_written` (five worst paths in `runs/run22_worst_paths.txt`); +8.9 ps on run 19; +3.2 ps on run 13 | run 22, sign-off |
-| Hold, every mode and corner | 0 ps or more | +10.6 ps (FF, a scan-chain input); +10.0 ps on run 19; +9.0 ps on run 13 | run 22, sign-off |
-| Throughput | 272 Gb/s | 272.05 Gb/s (runs 13, 19 and 22) | run 22, sign-off bench |
-| Input-to-output latency | at most 12 cycles, fixed | 11 cycles in every run | run 22, sign-off bench |
-| Max transition, data | 75 ps | 71.4 ps at SS (`u_crc_regen.s10_data[223]` D pin), 55.5 ps at FF | run 22, sign-off and clock report |
-| Max transition, clock, every corner | 50 ps | 38.4 ps at SS (`clkbuf_leaf_118_u_context.gclk/A`) and 30.8 ps at FF (`clkbuf_leaf_120_u_crc_regen.gclk/A`), met; 37.8 and 33.9 ps on run 19; 57.0 and 54.5 ps on run 13 (failed) | run 22, clock report |
-| Clock slew at registers (TT) | 50 ps | 24.8 ps; 26.5 ps on run 19; 22.4 ps on run 13 | run 22, sign-off |
-| Port registers near the mean arrival | 47 ps (5% of the period) | 19.4 ps at SS (the ECO stage's own measure read 27.3 ps); 18.9 ps on run 19; 34.8 ps on run 13 | run 22, sign-off |
-| Register clock arrival spread | reported | 139.2 ps at SS (latest register at 427.1 ps), 91.6 ps at FF; 137.9 and 90.5 ps on run 19; 74.4 and 57.6 ps on run 13 | run 22, clock report |
-| SLVT share | at most 35% of cells | 11.8%; 11.8% on run 19; 11.9% on run 13 | run 22, ECO stage report |
-| Die area (outline at RTL freeze) | at most 19,853 um2 | 19,852 um2 (199.26 x 99.63 um, notched) | run 22, sign-off |
+| Setup, every mode, SS/TT/FF, long-life derates | 0 ps or more | +4.9 ps, func at SS, at `u_counters.update_written` (five worst paths in `runs/run22_worst_paths.txt`); +8.9 ps on run 19; +3.2 ps on run 13 | runs 22 and 24, sign-off |
+| Hold, every mode and corner | 0 ps or more | +10.6 ps (FF, a scan-chain input); +10.0 ps on run 19; +9.0 ps on run 13 | runs 22 and 24, sign-off |
+| Throughput | 272 Gb/s | 272.05 Gb/s (runs 13, 19 and 22) | runs 22 and 24, sign-off bench |
+| Input-to-output latency | at most 12 cycles, fixed | 11 cycles in every run | runs 22 and 24, sign-off bench |
+| Max transition, data | 75 ps | 71.4 ps at SS (`u_crc_regen.s10_data[223]` D pin), 55.5 ps at FF | runs 22 and 24, sign-off and clock report |
+| Max transition, clock, every corner | 50 ps | 38.4 ps at SS (`clkbuf_leaf_118_u_context.gclk/A`) and 30.8 ps at FF (`clkbuf_leaf_120_u_crc_regen.gclk/A`), met; 37.8 and 33.9 ps on run 19; 57.0 and 54.5 ps on run 13 (failed) | runs 22 and 24, clock report |
+| Clock slew at registers (TT) | 50 ps | 24.8 ps; 26.5 ps on run 19; 22.4 ps on run 13 | runs 22 and 24, sign-off |
+| Port registers near the mean arrival | 47 ps (5% of the period) | 19.4 ps at SS (the ECO stage's own measure read 27.3 ps); 18.9 ps on run 19; 34.8 ps on run 13 | runs 22 and 24, sign-off |
+| Register clock arrival spread | reported | 139.2 ps at SS (latest register at 427.1 ps), 91.6 ps at FF; 137.9 and 90.5 ps on run 19; 74.4 and 57.6 ps on run 13 | runs 22 and 24, clock report |
+| SLVT share | at most 35% of cells | 11.8%; 11.8% on run 19; 11.9% on run 13 | runs 22 and 24, ECO stage report |
+| Die area (outline at RTL freeze) | at most 19,853 um2 | 19,852 um2 (199.26 x 99.63 um, notched) | runs 22 and 24, sign-off |
 | Starting utilization | 46% | 45.7% (48.5% after placement) | run 13, target check (the floorplan has not changed since) |
-| Scan chains | 16, within 5% | 16 of 339 to 340 flops; all shift on the routed netlist (runs 13, 19 and 22) | run 22, target check and scan flush |
-| Static IR drop per rail | 2% at 2.5 mW a macro | 1.78% on VDD (12.5 mV) and 1.29% on VSS (runs 16, 19 and 22: eight-row stacks, no M6 and M7 straps); 1.25% on run 13 | run 22, sign-off |
-| Clock trunk on M6/M7 only, leaves on M2 to M5 | no wire off its layers | none off its layers at SS and FF: 352.7 of 7,299.5 um of trunk wire on M2 to M5, all within 1 um of a pin of its net, and no leaf wire above M5; 50 trunk pieces and one leaf piece on run 19; 158 trunk pieces and one leaf piece on run 13 | run 22, clock report |
+| Scan chains | 16, within 5% | 16 of 339 to 340 flops; all shift on the routed netlist (runs 13, 19 and 22) | runs 22 and 24, target check and scan flush |
+| Static IR drop per rail | 2% at 2.5 mW a macro | 1.78% on VDD (12.5 mV) and 1.29% on VSS (runs 16, 19 and 22: eight-row stacks, no M6 and M7 straps); 1.25% on run 13 | runs 22 and 24, sign-off |
+| Clock trunk on M6/M7 only, leaves on M2 to M5 | no wire off its layers | none off its layers at SS and FF: 352.7 of 7,299.5 um of trunk wire on M2 to M5, all within 1 um of a pin of its net, and no leaf wire above M5; 50 trunk pieces and one leaf piece on run 19; 158 trunk pieces and one leaf piece on run 13 | runs 22 and 24, clock report |
 | Header carry (24 to 48 bytes) | set at the first synthesis | 24 bytes, eight macros (review finding R15) | run 1 |
-| Instances (specification: about 48,000) | estimate; synthesized cells at most 1.5 times the locked 96,000 | 32,632 synthesized (runs 13 to 22); 46,281 placed without tap, tie and fill cells and 290,967 with them on run 13 (2,690 taps, 526 ties, 241,470 fillers) | run 13, sign-off and `scripts/instance_count.tcl` |
-| DRC, LVS, routing | clean | clean (runs 13, 16, 19 and 22; routing and DRC failed on run 14) | run 22, sign-off |
-| Coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 30 of 30 data and 18 of 20 control mutants | run 22, sign-off |
-| Clock-gate activity (own check) | no gate open with its enable terms low | pass, 12 runs with the parser gate watched | run 22, `scripts/gate_activity.sh` |
-| Four-state reset (own check) | no unknown control output | pass | run 22, `scripts/reset_x.sh` |
-| Equivalence, RTL match, gate simulation | pass | pass | run 22, sign-off |
-| Liberty abstract against flat timing | within the tolerances of the integration notes | pass at SS and FF (worst: earliest output change 25.3 ps late at SS against 30 ps, `out_data[151]`); 25.1 ps on run 19; 28.4 ps on run 13 | run 22, `scripts/abstract_check.sh` |
-| Power on the workload | reported | 84.5 mW; 84.6 mW on run 19; 84.5 mW on run 13 | run 22, sign-off |
+| Instances (specification: about 48,000) | estimate; synthesized cells at most 1.5 times the locked 96,000 | 32,632 synthesized (runs 13 to 24); 46,365 placed without tap, tie and fill cells (eight macros included) and 290,818 with them on run 24 (2,690 taps, 526 ties, 241,237 fillers); 46,281 and 290,967 on run 13 | run 24, sign-off and `scripts/instance_count.tcl` |
+| DRC, LVS, routing | clean | clean (runs 13, 16, 19 and 22; routing and DRC failed on run 14) | runs 22 and 24, sign-off |
+| Coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 30 of 30 data and 18 of 20 control mutants | runs 22 and 24, sign-off |
+| Clock-gate activity (own check) | no gate open with its enable terms low | pass, 12 runs with the parser gate watched | runs 22 and 24, `scripts/gate_activity.sh` |
+| Four-state reset (own check) | no unknown control output | pass | runs 22 and 24, `scripts/reset_x.sh` |
+| Equivalence, RTL match, gate simulation | pass | pass | runs 22 and 24, sign-off |
+| Liberty abstract against flat timing | within the tolerances of the integration notes | pass at SS and FF (worst: earliest output change 25.3 ps late at SS against 30 ps, `out_data[151]`); 25.1 ps on run 19; 28.4 ps on run 13 | runs 22 and 24, `scripts/abstract_check.sh` |
+| Power on the workload | reported | 84.5 mW; 84.6 mW on run 19; 84.5 mW on run 13 | runs 22 and 24, sign-off |
 
 Every run-22 figure comes from the databases of run 22, built as described
 above and summarized in `runs/run22_signoff.txt`; `runs/signoff.csv`
@@ -110,8 +112,7 @@ is also stated in the Grodno-TC implementation plan, section 1.
 
 | Item | State |
 |---|---|
-| `clock_transition` (tool) | Tried again on run 22 with the command's version 1.6d: `clocks` judged the 5,432 register clock pins at TT only (worst 24.8 ps), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and passes on run 22 (38.4 ps at SS, 30.8 ps at FF) |
-| Release 1.1 from an empty build folder | Run 22 reused run 20's stages up to the guides and run 21's trunk stage, each up to date by its inputs' content. Run 23 (a clean checkout of the same flow with an empty build folder) reproduced the netlist and the databases through the tree repair byte for byte and was stopped in global route for lack of time; a whole `make signoff` from an empty build folder has not been run on this flow |
+| `clock_transition` (tool) | Tried again on run 24 with the command's version 1.6d, as on run 22: `clocks` judged the 5,432 register clock pins at TT only (worst 24.8 ps), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and passes on runs 22 and 24 (38.4 ps at SS, 30.8 ps at FF) |
 | ECO repair round and the clock wires | Runs 19 and 22 needed none. Written as FIXED while the round's router runs, the clock wires were left as they were in trial 19g; no sign-off run has taken this round yet |
 | Duplicated marker parsing | `flow/scripts/trunks.tcl` and `flow/scripts/trunk_repair.tcl` each read the nets named in a detailed-route marker report with the same few lines; left as they are in the release, since moving them into `clock_wires.tcl` would change the inputs of the trunk stage |
 
@@ -123,7 +124,8 @@ spread at SS is 139.2 ps (latest register at 427.1 ps); hold at FF is
 ps on run 22) has little margin; the SRAM models are typical only, so
 paths through the macros, power and drop are estimates; the grid without
 M6 and M7 straps and with eight-row stacks raises the static drop on VDD
-from 1.24% (run 13) to 1.78% (runs 16 to 22); `make grid_drop` reads 1.4
+from 1.24% (run 13) to 1.78% (runs 16 to 24), which leaves the chip 0.22%
+of the 2% on VDD (Grodno-TC integration notes, section 8); `make grid_drop` reads 1.4
 times the sign-off's drop and judges no grid; the global route's repeated
 slew repair counted 17 violations in every pass that it did not change
 (19b), which were not read one by one; the `waits` run reaches the 255th
