@@ -80,8 +80,8 @@ of simulation on the RTL in the sign-off command's bench group
 The figures from the sign-off command's function groups in run 13
 (``make signoff`` at commit 23fbac8, release 1.0) are given in the
 following table. The same figures were read in run 11, and again in runs
-19 and 22 (release 1.1), whose draws left the same two control survivors,
-93 and 104, described below.
+19, 22 and 24 (release 1.1), whose draws left the same two control
+survivors, 93 and 104, described below.
 
 ==============================  =========================  =====================
 Check                           Result                     Limit

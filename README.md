@@ -50,7 +50,7 @@ wire off their layers, worst clock pin 57.0 ps at SS).
 | Release | Commit | Run | Sign-off command | Clock report | Signed off |
 |---|---|---|---|---|---|
 | 1.0 | 23fbac8 | 13 | SIGNOFF PASS, 28 passed | fails at SS and FF | no |
-| 1.1 | bc12c87 | 22 | SIGNOFF PASS, 28 passed | passes at SS and FF | yes |
+| 1.1 | bc12c87 | 22, and 24 from an empty build folder | SIGNOFF PASS, 28 passed | passes at SS and FF | yes |
 
 The table below gives each target with its figure and the run that made
 it: runs 22 and 24 for release 1.1, with run 19 (the tree before the trunk
@@ -88,7 +88,9 @@ stages) and run 13 (release 1.0) beside it where they differ.
 Every run-22 figure comes from the databases of run 22, built as described
 above and summarized in `runs/run22_signoff.txt`; `runs/signoff.csv`
 holds that run's figures, written by the sign-off command's `--record` run
-on them, and the abstract check ran on its views.
+on them, and the abstract check ran on its views. The `--record` run on
+run 24's databases wrote the same file, and the abstract check on run
+24's views gave the same figures.
 Every run-13 figure comes from the databases that `make signoff` built from
 a clean checkout of commit fb13d8e and judged at commit 23fbac8, where
 `runs/signoff.csv` held the sign-off command's figures of release 1.0. The
@@ -113,7 +115,7 @@ is also stated in the Grodno-TC implementation plan, section 1.
 | Item | State |
 |---|---|
 | `clock_transition` (tool) | Tried again on run 24 with the command's version 1.6d, as on run 22: `clocks` judged the 5,432 register clock pins at TT only (worst 24.8 ps), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and passes on runs 22 and 24 (38.4 ps at SS, 30.8 ps at FF) |
-| ECO repair round and the clock wires | Runs 19 and 22 needed none. Written as FIXED while the round's router runs, the clock wires were left as they were in trial 19g; no sign-off run has taken this round yet |
+| ECO repair round and the clock wires | Runs 19, 22 and 24 needed none. Written as FIXED while the round's router runs, the clock wires were left as they were in trial 19g; no sign-off run has taken this round yet |
 | Duplicated marker parsing | `flow/scripts/trunks.tcl` and `flow/scripts/trunk_repair.tcl` each read the nets named in a detailed-route marker report with the same few lines; left as they are in the release, since moving them into `clock_wires.tcl` would change the inputs of the trunk stage |
 
 Known weaknesses: setup margins are small (+4.9 ps on run 22 at
