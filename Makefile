@@ -10,6 +10,7 @@ all: views
 
 include flow/front.mk
 include flow/back.mk
+include flow/eco1.mk
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -19,7 +19,9 @@ regenerates the FCS. A frame that arrives with a bad FCS leaves with a
 stomped FCS. The block never stalls and has no backpressure.
 
 This document states what is seen at the ports and registers. It is the
-reference for the testbench and its model.
+reference for the testbench and its model. It covers release 1.1 and
+revision 1.2, which differ only in the EVENT_EN register (section 5.5) and
+the ID value. Where the text does not name a revision, it holds for both.
 
 2 Ports
 =======
@@ -150,8 +152,9 @@ smaller. The predicted FCS occupies bytes *Np* to *Np* + 3.
 
 A candidate is changed when, in addition, the CONTROL register's CORR_EN bit
 is set when the rewrite word is processed, the rewrite word is not an EOP
-word, and *Np* is at least 32 times (rewrite word + 1). Every other frame is
-unchanged.
+word, and *Np* is at least 32 times (rewrite word + 1). In revision 1.2 the
+bit of EVENT_EN that its messageType selects must also be set (section 5.5).
+Every other frame is unchanged.
 
 4.2 Residence time
 ------------------
@@ -234,11 +237,13 @@ in the following table. Bits not listed read as zero and ignore writes.
 ===============  ==========  ======  =====================================================
 Address          Name        Access  Contents
 ===============  ==========  ======  =====================================================
-0x000            ID          RO      0x4754_0100
+0x000            ID          RO      0x4754_0100 in release 1.1, 0x4754_0101 in revision 1.2
 0x004            CONTROL     RW      bit 0 CORR_EN, reset 0
 0x008            LATENCY_NS  RW      fixed latency in ns added to the residence, reset 0
 0x00C            DROPPED     RO      words dropped after reset (section 3.2), wraps, reset 0;
                                      for drops in flight during a read the order is free
+0x010            EVENT_EN    RW      revision 1.2 only: bits 3:0, event types corrected,
+                                     reset 0xF (section 5.5)
 0x400 + 4 *c*    MAPPER[c]   RW      mapper constant of channel *c* in ns, no reset
 0x800 + 16 *c*   FRAMES[c]   RO      frames of channel *c*, 24 bits, wraps
 0x804 + 16 *c*   CORRECTED   RO      changed frames of channel *c*, 20 bits, wraps
@@ -278,6 +283,59 @@ free.
 An access to MAPPER or to a counter address, the reserved word included,
 that has not found a free cycle of its memory after 256 core cycles ends
 with ``apb_pslverr`` and has no effect.
+
+5.5 Event-type enable
+---------------------
+
+EVENT_EN exists in revision 1.2 only. In release 1.1 the address 0x010 is
+outside the map, and every access to it ends with ``apb_pslverr``. In both,
+the addresses 0x014 to 0x3FC are outside the map.
+
+Bit *t* of EVENT_EN enables the correction of event messages whose
+messageType (the low nibble of byte *P*, section 4.1) is *t*. The types are
+listed in the following table.
+
+===  =====================
+Bit  messageType
+===  =====================
+0    0, Sync
+1    1, Delay_Req
+2    2, Pdelay_Req
+3    3, Pdelay_Resp
+===  =====================
+
+Bits 31:4 read zero and ignore writes. The core reset sets the register to
+0xF, and the APB reset leaves it unchanged. Waits and errors of an access
+are those of CONTROL. Software that never writes EVENT_EN, such as software
+of release 1.1 that writes CONTROL with 0x1, therefore corrects every event
+type.
+
+A candidate whose messageType bit is clear is an unchanged frame in every
+respect. Its correctionField and UDP checksum keep their input values, its
+FCS bytes follow rows 1 and 2 of section 4.4, FRAMES counts it, CORRECTED
+does not, and STOMPED counts it only in row 2 (input FCS bad).
+
+The bit is read when the frame's rewrite word is processed, not with the SOP
+word as CORR_EN is. The rewrite word is word 0 for L2 with up to one tag and
+word 1 otherwise (section 4.1). For a write to EVENT_EN, the following rules
+hold for frames of every channel.
+
+=================================================  ===========================
+Rewrite word of the frame presented                Value of EVENT_EN applied
+=================================================  ===========================
+before the setup phase of the write                old value
+after the access cycle that ends the write         new value
+from the setup phase to that access cycle          either value, the order is
+                                                   free
+=================================================  ===========================
+
+A write between the SOP word and word 1 of an IPv4 frame, or of an L2 frame
+with two tags, therefore applies to that frame. When ``rst_n`` is asserted,
+frames in flight are dropped as section 6.2 states, and EVENT_EN reads 0xF
+from the first access that completes normally after the reset. When
+``presetn`` alone is asserted, a write to EVENT_EN in progress may or may
+not take effect, as for any register, and frames are processed with the
+value that EVENT_EN holds.
 
 6 APB and resets
 ================
