@@ -40,15 +40,26 @@ scan_flush: final
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-# Every level from a clean checkout to GDS, then the command and the own
-# checks, each run to its end with its log in build/signoff
-signoff: views
-	BACK_DIR=$(BACK_DIR) BACK_THREADS=$(BACK_THREADS) THREADS=$(THREADS) scripts/signoff_all.sh
+# Release 1.1 and revision 1.2 from a clean checkout to GDS, then the command
+# and the own checks on each, every check run to its end. Logs are in
+# build/signoff and build/signoff_eco1.
+signoff: views eco1_views eco1_synth
+	status=0; \
+	BACK_DIR=$(BACK_DIR) BACK_THREADS=$(BACK_THREADS) THREADS=$(THREADS) scripts/signoff_all.sh || status=1; \
+	BACK_DIR=$(ECO1_BACK) BACK_THREADS=$(BACK_THREADS) THREADS=$(THREADS) SIGNOFF_CONFIG=signoff/grodno_tc_eco1.toml \
+	    TARGETS_ODB=$(ECO1_BACK)/final.odb TARGETS_START=$(FRONT_DIR)/3_scan.odb \
+	    scripts/signoff_all.sh -o build/signoff_eco1 || status=1; \
+	exit $$status
 
 # Liberty abstract against the flat block's timing at SS and FF
 .PHONY: abstract_check
 abstract_check: views
 	ABSTRACT_DIR=$(BACK_DIR) ABSTRACT_VIEWS=$(BACK_VIEWS) BACK_THREADS=$(BACK_THREADS) \
+	    scripts/abstract_check.sh
+
+.PHONY: abstract_check_eco1
+abstract_check_eco1: eco1_views
+	ABSTRACT_DIR=$(ECO1_BACK) ABSTRACT_VIEWS=$(ECO1_BACK)/views BACK_THREADS=$(BACK_THREADS) \
 	    scripts/abstract_check.sh
 
 # ------------------------------------------------------------------------------

@@ -56,8 +56,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=frames",
-      "+test=special",
+      "+test=frames,event_types",
+      "+test=special,event_writes",
       "+test=back2back",
       "+test=flood",
       "+test=waits",
@@ -65,8 +65,8 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=counters",
-      "+test=frames +seed=2",
-      "+test=special +seed=2"
+      "+test=frames,event_types +seed=2",
+      "+test=special,event_writes +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -151,7 +151,7 @@ messageLength (bytes *P* + 2 and *P* + 3) for L2, raised to 60 when it is
 smaller. The predicted FCS occupies bytes *Np* to *Np* + 3.
 
 A candidate is changed when, in addition, the CONTROL register's CORR_EN bit
-is set when the rewrite word is processed, the rewrite word is not an EOP
+is set when the frame's SOP word is processed, the rewrite word is not an EOP
 word, and *Np* is at least 32 times (rewrite word + 1). In revision 1.2 the
 bit of EVENT_EN that its messageType selects must also be set (section 5.5).
 Every other frame is unchanged.

@@ -4,7 +4,8 @@
 # openroad -exit -no_init scripts/check_targets.tcl
 # The placed database is the one that 'make -s placed-odb' names, or
 # $CHECK_ODB. The scan-swapped database beside it, which placement starts from,
-# gives the starting utilization.
+# gives the starting utilization, or $CHECK_START for a database that was not
+# placed in that folder (an ECO's).
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -30,6 +31,9 @@ if {[info exists ::env(CHECK_ODB)]} {
     exit 1
 }
 set start_odb [file join [file dirname $placed_odb] 3_scan.odb]
+if {[info exists ::env(CHECK_START)]} {
+    set start_odb $::env(CHECK_START)
+}
 foreach file [list $placed_odb $start_odb] {
     if {![file exists $file]} {
         puts "TARGETS FAIL: $file is missing"

@@ -3,12 +3,15 @@
 # gate_activity.sh  Clock-gate activity of the RTL under the testbench
 # ==============================================================================
 # usage: scripts/gate_activity.sh [RTL_DIR]
-# RTL_DIR replaces rtl/ (a mutated copy, for instance).
+# RTL_DIR replaces the RTL's folder (a mutated copy, for instance). DESIGN_FILE
+# (default design.json) names the RTL, the testbench and its runs, and
+# CHECKS_DIR (default build/checks) the output folder.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-rtl=${1:-rtl}
-out=build/checks/gate_activity
+design=${DESIGN_FILE:-design.json}
+rtl=${1:-$(python3 -c 'import json, os, sys; print(os.path.dirname(json.load(open(sys.argv[1]))["files"][0]))' "$design")}
+out=${CHECKS_DIR:-build/checks}/gate_activity
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -22,12 +25,13 @@ done
 # Build
 mapfile -t sources < <(python3 -c '
 import json, os, sys
-print("\n".join(os.path.join(sys.argv[1], os.path.basename(f)) for f in json.load(open("design.json"))["files"]))' "$rtl")
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+print("\n".join(os.path.join(sys.argv[1], os.path.basename(f)) for f in json.load(open(sys.argv[2]))["files"]))' "$rtl" "$design")
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -DFUNCTIONAL --Mdir "$out/obj" --top-module grodno_tc_tb -o bench -j 4 \
-    -Itb -I"$rtl" scripts/asap7_icg.v models/fakeram7_128x64.v models/fakeregfile_128x64.v \
-    "${sources[@]}" tb/gtc_model_pkg.sv tb/grodno_tc_tb.sv scripts/gate_activity_monitor.sv \
+    -I"$(dirname "${bench[0]}")" -I"$rtl" scripts/asap7_icg.v models/fakeram7_128x64.v models/fakeregfile_128x64.v \
+    "${sources[@]}" "${bench[@]}" scripts/gate_activity_monitor.sv \
     >"$out/build.log" 2>&1; then
   tail -n 20 "$out/build.log"
   echo "GATE_ACTIVITY FAIL: the testbench does not build"

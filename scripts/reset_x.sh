@@ -2,10 +2,13 @@
 # ==============================================================================
 # reset_x.sh  Four-state reset check of the RTL in Icarus
 # ==============================================================================
+# DESIGN_FILE (default design.json) names the RTL, and CHECKS_DIR (default
+# build/checks) the output folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/checks/reset_x
+design=${DESIGN_FILE:-design.json}
+out=${CHECKS_DIR:-build/checks}/reset_x
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -20,7 +23,7 @@ done
 # Icarus rejects the unpacked array parameters of the RTL, so slang elaborates
 # it first. Only proc and the mux maps run, which keep don't-care bits, so no
 # unknown is optimized away.
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 cat > "$out/elaborate.ys" <<YOSYS
 read_verilog -lib scripts/asap7_icg.v
 read_slang ${sources[*]} models/fakeregfile_128x64.v models/fakeram7_128x64.v --top grodno_tc

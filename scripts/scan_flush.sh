@@ -6,7 +6,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/checks/scan_flush
+out=${CHECKS_DIR:-build/checks}/scan_flush
 rm -rf "$out"
 mkdir -p "$out"
 

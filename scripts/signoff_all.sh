@@ -6,7 +6,9 @@
 # BACK_DIR (default build/back) names the back end, and OUT (default
 # build/signoff) takes a log and a result line for each check. The sign-off
 # command reads $SIGNOFF_CONFIG (default signoff/grodno_tc.toml), and with
-# SIGNOFF_RECORD set it writes its figures to runs/signoff.csv.
+# SIGNOFF_RECORD set it writes its figures to runs/signoff.csv. The RTL checks
+# read the configuration's design file. The target check reads the placed
+# database, or TARGETS_ODB with TARGETS_START as its start.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -52,6 +54,9 @@ while read -r file; do
   signoff_files+=("$file")
 done < <(sed -n -E 's/^(synth|odb|def|gds) *= *"([^"]*)".*/\2/p' "$config" 2>/dev/null)
 signoff_odb=$(sed -n -E 's/^odb *= *"([^"]*)".*/\1/p' "$config" 2>/dev/null)
+design=$(sed -n -E 's/^design *= *"([^"]*)".*/\1/p' "$config" 2>/dev/null)
+config_name=$(basename "$config" .toml)
+export CHECKS_DIR=$out/checks
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -71,7 +76,7 @@ for name in "${checks[@]}"; do
       fi
       verdict='^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)'
       limit=7200
-      command=(signoff run "$config" -j "$signoff_cores" ${SIGNOFF_RECORD:+--record} --out "$out/grodno_tc")
+      command=(signoff run "$config" -j "$signoff_cores" ${SIGNOFF_RECORD:+--record} --out "$out/$config_name")
       ;;
     clock_slow|clock_fast)
       corner=${name#clock_}
@@ -90,23 +95,25 @@ for name in "${checks[@]}"; do
       ;;
     reset_x)
       tools=(yosys iverilog vvp python3)
-      inputs=(design.json)
+      inputs=("${design:-the design file that $config names}")
       verdict='^RESET_X (PASS|FAIL)'
-      command=(scripts/reset_x.sh)
+      command=(env DESIGN_FILE="$design" scripts/reset_x.sh)
       ;;
     gate_activity)
       tools=(verilator make python3)
-      inputs=(design.json)
+      inputs=("${design:-the design file that $config names}")
       verdict='^GATE_ACTIVITY (PASS|FAIL)'
-      command=(scripts/gate_activity.sh)
+      command=(env DESIGN_FILE="$design" scripts/gate_activity.sh)
       ;;
     targets)
-      # The targets are those of the placed design, as in CI.
-      placed=$(make -s --no-print-directory placed-odb 2>/dev/null)
+      # The targets are those of the placed design, as in CI, unless
+      # TARGETS_ODB names another database.
+      placed=${TARGETS_ODB:-$(make -s --no-print-directory placed-odb 2>/dev/null)}
+      start=${TARGETS_START:-$(dirname "${placed:-.}")/3_scan.odb}
       tools=(openroad)
-      inputs=("${placed:-the database that make placed-odb names}" "$(dirname "${placed:-.}")/3_scan.odb")
+      inputs=("${placed:-the database that make placed-odb names}" "$start")
       verdict='^TARGETS (PASS|FAIL)'
-      command=(env CHECK_ODB="$placed" openroad -exit -no_init -threads "$openroad_threads" scripts/check_targets.tcl)
+      command=(env CHECK_ODB="$placed" CHECK_START="$start" openroad -exit -no_init -threads "$openroad_threads" scripts/check_targets.tcl)
       ;;
     worst_paths)
       tools=(openroad)

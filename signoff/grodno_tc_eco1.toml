@@ -9,6 +9,19 @@ design  = "designs/grodno_tc_eco1.json"
 synth = "build/eco1/1_synth.v"
 odb   = "build/eco1/back/final.odb"
 gds   = "build/eco1/back/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen layout of release 1.1
+# ------------------------------------------------------------------------------
+# The ECO starts from release 1.1's final database, which make rebuilds from
+# the release's own sources. The netlist, the logic and the clock tree change
+# by the function of revision 1.2, and fillers give way where the new cells
+# stand, so only the items below are kept.
+[frozen]
+start  = "build/back/final.odb"
+keep   = ["ports", "outline", "pins", "pin_order", "placement"]
+reason = "revision 1.2 adds the EVENT_EN logic on free sites of release 1.1's layout, and no cell of the release moves"
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
