@@ -110,3 +110,45 @@ R18   CORR_EN set between the SOP and the         serious   The enable is sample
       constant, and the frame leaves good.                  section 4.1). The case's two outcomes were left     and IPv4 frames; fails on the
                                                             free by the specification before that change.       RTL before a384297
 ====  ==========================================  ========  ==================================================  ==============================
+
+5 Findings on the revision 1.2 plan
+===================================
+
+The plan of revision 1.2, which adds EVENT_EN as a functional ECO on the
+database of release 1.1, was reviewed in the same way. The reviewer read the
+requirements, the plan's section on revision 1.2 and the released design's
+specification, RTL and ECO stage. The findings are listed in the following
+table.
+
+====  ==========================================  ========  ==================================================  ==============================
+No.   Failing case                                Severity  Fix                                                 Covered by
+====  ==========================================  ========  ==================================================  ==============================
+E1    An incremental ECO route of run 18's        serious   Each new cell takes filler sites with one filler    ECO run record (nets rerouted,
+      database stopped in its third iteration               site left on either side, and every net that the    clock nets changed) and the
+      on DRT-1231 (``u_regs.dropped[7]`` D                  ECO does not change is held as a FIXED wire, so     [frozen] figures of
+      without an access point), where the new               the router routes the changed nets alone and        ``grodno_tc_eco1``
+      cells go. Routing every net again makes               rips up no other net. Nets rerouted is a target.
+      the layout new, and with clock wires left
+      ROUTED changed 78 clock nets.
+E2    EVENT_EN taken at the SOP word cannot be    serious   EVENT_EN is read when the rewrite word passes the   bench run ``special,
+      built from the planned cells. An IPv4                 event decode, and gates the six kinds at the D      event_writes``: writes between
+      Sync whose rewrite word is word 1 sees a              inputs of ``s5_kind``. The interface                the SOP and word 1 of IPv4 and
+      write between its SOP and word 1, which a             specification, section 5.5, states from which word  two-tag L2 frames, with other
+      gate in the parser and a model that                   the new value holds and where the order is free.    channels in flight
+      samples at the SOP judge differently.
+E3    The release round's repair (repair_timing   serious   The ECO's repair may only swap flavours of cells,   [frozen] placement item and the
+      with its default moves, then                          and the enable lines are buffered as they are       cells-moved goal of
+      detailed_placement) can remove or move a              inserted.                                           ``grodno_tc_eco1``
+      start cell, which breaks the frozen
+      placement.
+E4    Stitching the new flops into the nearest    minor     The new flops go between two register-file flops    scan flush of the ECO netlist,
+      chain can put a ``clk`` flop among the                of ``clk``, past any lockup latch.                  scan_shift hold at the ECO's
+      ``pclk`` flops that head chain 7, ahead                                                                   sign-off
+      of its lockup latch, which fails hold in
+      scan shift.
+E5    With the release's design file, the         minor     The ECO has its own design file, which lists the    bench, rtl and equiv checks of
+      ECO's rtl and bench checks judge the                  patched copy's RTL, model and testbench.            ``grodno_tc_eco1``
+      revision 1.2 netlist against release
+      1.1's RTL and model (ID 0x4754_0100, an
+      error at 0x010).
+====  ==========================================  ========  ==================================================  ==============================

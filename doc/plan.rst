@@ -390,6 +390,52 @@ stage repeats its slew repair until a pass changes no cell (at most three
 more passes), so that the routed database reaches the ECO stage with no
 miss on its own estimate; on run 18 one pin left that stage at 76.1 ps.
 
+6.6 Register clock arrivals
+---------------------------
+
+On run 24 (the release 1.1 database) the 5,344 register and macro clock
+pins of ``clk`` receive the rising edge between 287.8 and 427.1 ps at SS
+(mean 313.2 ps, spread 139.2 ps), where run 13 spread over 74.4 ps. The
+pins were grouped by clock gate and by the number of tree buffers ahead of
+them with ``scripts/clock_arrivals.tcl``, which gives the cause in the
+following table.
+
+==========================  =====  ==========  ==============  ==============================
+Branch                      Pins   Buffers     Arrival (ps)    Cause
+==========================  =====  ==========  ==============  ==============================
+every unit, main body       5,010  8 to 10     287.8 to 336.6  none (11 ungated registers
+                                                               behind 15)
+context unit, late group    198    10 and 11   353.7 to 366.7  one to three more levels than
+                                                               the unit's other registers
+CRC regeneration, east      136    11 to 13    373.6 to 427.1  three repeat buffers and one
+                                                               split buffer
+==========================  =====  ==========  ==============  ==============================
+
+The CRC regeneration registers at x = 190 to 198 um, the S10 output
+registers and ``ev_channel`` among them, hang on a branch that leaves the
+unit's clock gate at (128, 30) um, climbs to the branch's upper buffers at
+y = 88 to 92 um and returns to (127, 62) um, and then crosses east over the
+group B and mapper macros through three BUFx16f repeat buffers 40 um apart
+and one split buffer. The repeat and split buffers are those of the tree
+stage's transition passes (section 6.5), which run 13's tree did not have.
+The late branch costs the worst paths as follows.
+
+* Setup at SS: the worst path (+4.9 ps) launches at
+  ``u_crc_regen.ev_channel[0]`` at 425.7 ps (late derate) and captures at
+  ``u_counters.update_written`` at 247.0 ps (early derate), a difference of
+  178.7 ps, where paths between registers of the main body differ by 64.5
+  to 69.3 ps, the derate spread alone. The late branch therefore costs that
+  path about 110 ps. The loop B path at +19.3 ps differs by 112.6 ps.
+* Hold at FF: ``u_crc_regen.s9_data[235]`` to ``s10_data[235]`` launches at
+  145.6 ps and captures on the late branch at 267.6 ps, 122.0 ps later. The
+  path keeps +11.2 ps through four hold buffers, and every S9 to S10 hop of
+  the east registers carries such buffers.
+
+A shallower feed of the east CRC registers (their own branch from the root,
+or the repeat chain started at the gate) would recover most of that
+setup margin and the hold buffers. It needs a new tree, so it was left for
+a later release rather than made in the ECO of revision 1.2.
+
 7 Timing set-up
 ===============
 

@@ -62,7 +62,7 @@ eco1_route: eco1_edit
 	    -i flow/scripts/clock_wires.tcl -i flow/scripts/eco1_route.tcl \
 	    -i $(ECO1_BACK)/1_edit.odb -i $(ECO1_BACK)/1_edit_nets.txt \
 	    -o $(ECO1_BACK)/2_route.odb \
-	    -- env ECO_INPUT=1_edit ECO_OUTPUT=2_route $(ECO1_OPENROAD) flow/scripts/eco1_route.tcl
+	    -- env ECO_INPUT=1_edit ECO_OUTPUT=2_route ECO_ROUTE_ITERATIONS=6 $(ECO1_OPENROAD) flow/scripts/eco1_route.tcl
 
 # Parasitics in a session of their own, then flavour swaps where timing needs
 # them. The final database keeps the release's stage name, so that the

@@ -49,7 +49,7 @@ if {![info exists ::env(WORST_PATHS_SECTION)]} {
             set stream [open $part]
             set rows [lassign [split [string trimright [read $stream] \n] \n] first]
             close $stream
-            if {![regexp {^unconstrained\t([0-9]+)$} $first -> unconstrained]} {
+            if {![regexp {^unconstrained\t([0-9]+)\t([0-9]+)$} $first -> unconstrained enable_pins]} {
                 set fault "unreadable first line '$first' in $part"
             } elseif {[llength $rows] != $path_count} {
                 set fault "[llength $rows] paths in $part, not $path_count"
@@ -70,7 +70,14 @@ if {![info exists ::env(WORST_PATHS_SECTION)]} {
             puts "worst_paths: $title: $fault"
             continue
         }
-        lappend report "" "$title, $unconstrained endpoints unconstrained"
+        if {$unconstrained == 0} {
+            lappend report "" "$title, no endpoint unconstrained"
+        } elseif {$enable_pins == $unconstrained && $mode eq "scan_shift"} {
+            lappend report "" "$title, $unconstrained endpoints unconstrained, every one the SE pin of a scan flop:" \
+                "scan_en's case is lifted in this session and the mode gives the port no input delay, as it is static while the chains shift"
+        } else {
+            lappend report "" "$title, $unconstrained endpoints unconstrained, $enable_pins of them SE pins of scan flops"
+        }
         lappend report [format "  %-4s %9s %5s %4s  %-26s %-46s %s" Rank "Slack ps" Cells Buf Class Start End]
         set rank 0
         foreach row $rows {
@@ -273,16 +280,28 @@ if {[llength $rows] < $path_count} {
     exit 1
 }
 
-# Endpoints that the mode leaves untimed, for the section's title
-tee -quiet -variable text {check_setup -unconstrained_endpoints}
+# Endpoints that the mode leaves untimed, for the section's title, with the
+# number of them that are scan-enable pins of scan flops
+tee -quiet -variable text {check_setup -verbose -unconstrained_endpoints}
 set unconstrained 0
 if {[string trim $text] ne "" &&
     ![regexp {There are ([0-9]+) unconstrained endpoints} $text -> unconstrained]} {
     error "worst_paths: cannot read '$text'"
 }
+set enable_pins 0
+set block [ord::get_db_block]
+foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)/SE$} $line -> name]} {
+        continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+        incr enable_pins
+    }
+}
 
 set stream [open $part w]
-puts $stream "unconstrained\t$unconstrained"
+puts $stream "unconstrained\t$unconstrained\t$enable_pins"
 puts $stream [join $rows \n]
 close $stream
 puts "worst_paths: $check $mode $corner, [llength $rows] paths in $part"

@@ -23,6 +23,31 @@ keep   = ["ports", "outline", "pins", "pin_order", "placement"]
 reason = "revision 1.2 adds the EVENT_EN logic on free sites of release 1.1's layout, and no cell of the release moves"
 
 # ------------------------------------------------------------------------------
+# Targets of the ECO
+# ------------------------------------------------------------------------------
+# The patch needs 75 cells: four enable flops, 33 gates of decode, write,
+# read data and error in the register file, eight enable-line drivers and
+# five gates for each of the six kinds in the parser. It changes the
+# connections of 49 nets of release 1.1. The route may release a held signal
+# net where its first pass leaves a short against it, at most one for each
+# of the ten violations that the first pass of the development run left.
+[[goal]]
+figure = "cells_added"
+max    = 75
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 59
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 [[mode]]

@@ -32,35 +32,81 @@ while {[gets $stream name] >= 0} {
 close $stream
 
 # ------------------------------------------------------------------------------
-# Held wires
+# Held wires and route
 # ------------------------------------------------------------------------------
+# A pass holds every unchanged net as a FIXED wire and routes the rest. A
+# violation that the first pass leaves between a changed net and a held
+# signal net releases that held net: its wire is removed, and the second
+# pass routes it again on its guides with the changed nets. Clock nets are
+# never released.
+set classes [clock_net_classes]
 set clock_before [clock_wire_shapes]
-set held {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
-        continue
+
+proc route_pass {pass end_iter} {
+    global block changed eco_dir output
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+            continue
+        }
+        if {[set_wire_type $net FIXED]} {
+            lappend held $net
+        }
     }
-    if {[set_wire_type $net FIXED]} {
-        lappend held $net
+    puts "eco1_route: pass $pass, [llength $held] nets held as FIXED wires, [dict size $changed] nets routed"
+    detailed_route \
+        -output_drc      $eco_dir/${output}_drc_$pass.rpt \
+        -or_seed         42 \
+        -droute_end_iter $end_iter \
+        -verbose         1
+    foreach net $held {
+        set_wire_type $net ROUTED
     }
+    return [detailed_route_num_drvs]
 }
-puts "eco1_route: [llength $held] nets held as FIXED wires, [dict size $changed] nets to route"
+
+# Nets named in the violations of a router report
+proc violation_nets {file} {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set names {}
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+            lappend names $name
+        }
+    }
+    return [lsort -unique $names]
+}
+
+set violations [route_pass 1 $::env(ECO_ROUTE_ITERATIONS)]
+puts "eco1_route: pass 1 left $violations violations"
+set released {}
+if {$violations} {
+    foreach name [violation_nets $eco_dir/${output}_drc_1.rpt] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [dict exists $changed $name] || [dict exists $classes $name] || [$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set changed $name $net
+        lappend released $name
+    }
+    puts "eco1_route: [llength $released] held signal nets released: $released"
+    set violations [route_pass 2 64]
+    puts "eco1_route: pass 2 left $violations violations"
+}
 
 # ------------------------------------------------------------------------------
-# Route
+# Result
 # ------------------------------------------------------------------------------
-detailed_route \
-    -output_drc      $eco_dir/${output}_drc.rpt \
-    -or_seed         42 \
-    -droute_end_iter 64 \
-    -verbose         1
-set violations [detailed_route_num_drvs]
-
-foreach net $held {
-    set_wire_type $net ROUTED
-}
 lassign [clock_wire_changes $clock_before [clock_wire_shapes]] changed_nets changed_pieces
 puts "eco1_route: $violations violations, $changed_nets clock nets changed ($changed_pieces shapes)"
+set stream [open $eco_dir/${output}_released.txt w]
+puts $stream [join $released \n]
+close $stream
 write_db $eco_dir/$output.odb
 check_antennas -report_file $eco_dir/${output}_antennas.rpt
 if {![design_is_routed]} {
