@@ -123,13 +123,17 @@ table.
 ====  ==========================================  ========  ==================================================  ==============================
 No.   Failing case                                Severity  Fix                                                 Covered by
 ====  ==========================================  ========  ==================================================  ==============================
-E1    An incremental ECO route of run 18's        serious   Each new cell takes filler sites with one filler    ECO run record (nets rerouted,
-      database stopped in its third iteration               site left on either side, and every net that the    clock nets changed) and the
-      on DRT-1231 (``u_regs.dropped[7]`` D                  ECO does not change is held as a FIXED wire, so     [frozen] figures of
-      without an access point), where the new               the router routes the changed nets alone and        ``grodno_tc_eco1``
-      cells go. Routing every net again makes               rips up no other net. Nets rerouted is a target.
-      the layout new, and with clock wires left
-      ROUTED changed 78 clock nets.
+E1    An incremental ECO route of run 18's        serious   Cause: the pin's one access point lies 3 nm east    ECO runs 25b (the error again
+      database stopped in its third iteration               of the gcell line x = 84.930 um, across which its   at the same pin) and 25c (none),
+      on DRT-1231 (``u_regs.dropped[7]`` D                  shape and its old wire run. A router worker whose   and the [frozen] figures of
+      without an access point), where the new               box ends on that line and rips the net up finds     ``grodno_tc_eco1``
+      cells go. Routing every net again makes               the pin through the old wire, but no access point
+      the layout new, and with clock wires left             in its box. Every net that the ECO does not change
+      ROUTED changed 78 clock nets.                         is held as a FIXED wire, so no old wire is ripped
+                                                            up. A held signal net with a short against a new
+                                                            net after the first pass loses its whole wire and
+                                                            is routed again from its guides. Nets rerouted is
+                                                            a target.
 E2    EVENT_EN taken at the SOP word cannot be    serious   EVENT_EN is read when the rewrite word passes the   bench run ``special,
       built from the planned cells. An IPv4                 event decode, and gates the six kinds at the D      event_writes``: writes between
       Sync whose rewrite word is word 1 sees a              inputs of ``s5_kind``. The interface                the SOP and word 1 of IPv4 and

@@ -505,3 +505,35 @@ passes through one, so the port figures of sections 5 and 6 do not rest on
 the macros. The abstract check's flat sessions list such paths in
 ``flat_slow_macros.tsv`` and ``flat_fast_macros.tsv``, and both lists are
 empty for run 22.
+
+12 Revision 1.2
+===============
+
+Revision 1.2 adds the EVENT_EN register, which lets line-card software
+choose the event message types that receive the residence time (Grodno-TC
+interface specification, section 5.5). It is built as a functional ECO on
+the final database of release 1.1. Outline, pins, pin order, ports and the
+placement of every cell of release 1.1 are unchanged, so the partition
+drops into the chip as release 1.1 does. Only the registers and the ID
+differ at the ports. They are given in the following table.
+
+===============  ==========  ======  =================================  =================================
+Address          Name        Access  Release 1.1                        Revision 1.2
+===============  ==========  ======  =================================  =================================
+0x000            ID          RO      0x4754_0100                        0x4754_0101
+0x004            CONTROL     RW      bit 0 CORR_EN, reset 0             unchanged
+0x008            LATENCY_NS  RW      reset 0                            unchanged
+0x00C            DROPPED     RO      reset 0                            unchanged
+0x010            EVENT_EN    RW      outside the map (error)            bits 3:0, reset 0xF
+0x014 to 0x3FC   none        none    outside the map (error)            outside the map (error)
+0x400 and above  MAPPER and  as      unchanged                          unchanged
+                 counters    before
+===============  ==========  ======  =================================  =================================
+
+The core reset sets EVENT_EN to 0xF, so software written for release 1.1
+corrects every event type as before. The views of revision 1.2 are built
+by ``make eco1_views`` in ``build/eco1/back`` under the same names as those
+of section 2: ``final.gds``, ``grodno_tc.lef``, ``views/grodno_tc_slow.lib``
+and ``views/grodno_tc_fast.lib``, ``final.v``, ``final_slow.spef`` and
+``final_fast.spef``, and the SDC files beside the models. The SDC files
+and the long-life set-up are those of release 1.1.

@@ -53,16 +53,17 @@ ECO1_OPENROAD := env BACK_DIR=$(ECO1_BACK) ECO_DIR=$(ECO1_BACK) BACK_THREADS=$(B
 .PHONY: eco1_edit eco1_route
 eco1_edit: final
 	$(STAGE) eco1_edit $(ECO1_BACK) -i flow/scripts/back_setup.tcl -i flow/scripts/clock_nets.tcl \
-	    -i flow/scripts/eco1_edit.tcl -i $(BACK_DIR)/final.odb \
+	    -i flow/scripts/eco1_edit.tcl -i flow/scripts/eco1_place.tcl -i constraints/func.sdc \
+	    -i constraints/long_life.tcl -i $(BACK_DIR)/final.odb \
 	    -o $(ECO1_BACK)/1_edit.odb -o $(ECO1_BACK)/1_edit_nets.txt \
 	    -- env ECO_START=$(BACK_DIR)/final.odb $(ECO1_OPENROAD) flow/scripts/eco1_edit.tcl
 
 eco1_route: eco1_edit
 	$(STAGE) eco1_route $(ECO1_BACK) -i flow/scripts/back_setup.tcl -i flow/scripts/clock_nets.tcl \
-	    -i flow/scripts/clock_wires.tcl -i flow/scripts/eco1_route.tcl \
-	    -i $(ECO1_BACK)/1_edit.odb -i $(ECO1_BACK)/1_edit_nets.txt \
-	    -o $(ECO1_BACK)/2_route.odb \
-	    -- env ECO_INPUT=1_edit ECO_OUTPUT=2_route ECO_ROUTE_ITERATIONS=6 $(ECO1_OPENROAD) flow/scripts/eco1_route.tcl
+	    -i flow/scripts/clock_wires.tcl -i flow/scripts/eco1_route.tcl -i constraints/func.sdc \
+	    -i constraints/long_life.tcl -i $(ECO1_BACK)/1_edit.odb -i $(ECO1_BACK)/1_edit_nets.txt \
+	    -i $(BACK_DIR)/final.odb \
+	    -o $(ECO1_BACK)/2_route.odb -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-eco1_route
 
 # Parasitics in a session of their own, then flavour swaps where timing needs
 # them. The final database keeps the release's stage name, so that the
@@ -91,7 +92,13 @@ eco1_views: eco1_gds
 	    -o $(ECO1_BACK)/views/grodno_tc_slow.lib -o $(ECO1_BACK)/views/grodno_tc_fast.lib \
 	    -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-views BACK_DIR=$(ECO1_BACK)
 
-.PHONY: do-eco1_repair
+.PHONY: do-eco1_route do-eco1_repair
+do-eco1_route:
+	env ECO_ROUTE_PASS=1 ECO_INPUT=1_edit ECO_OUTPUT=2_route_first ECO_NETS=1_edit_nets.txt \
+	    ECO_ROUTE_ITERATIONS=6 $(ECO1_OPENROAD) flow/scripts/eco1_route.tcl
+	env ECO_ROUTE_PASS=2 ECO_INPUT=2_route_first ECO_OUTPUT=2_route ECO_NETS=1_edit_nets.txt ECO_START=$(BACK_DIR)/final.odb \
+	    ECO_FIRST_DRC=2_route_first_drc_1.rpt $(ECO1_OPENROAD) flow/scripts/eco1_route.tcl
+
 do-eco1_repair:
 	env BACK_STAGE=2_route $(ECO1_OPENROAD) flow/scripts/extract.tcl
 	env ECO_INPUT=2_route ECO_OUTPUT=13_eco $(ECO1_OPENROAD) flow/scripts/eco1_repair.tcl

@@ -25,15 +25,15 @@ reason = "revision 1.2 adds the EVENT_EN logic on free sites of release 1.1's la
 # ------------------------------------------------------------------------------
 # Targets of the ECO
 # ------------------------------------------------------------------------------
-# The patch needs 75 cells: four enable flops, 33 gates of decode, write,
+# The patch needs 87 cells: four enable flops, 33 gates of decode, write,
 # read data and error in the register file, eight enable-line drivers and
-# five gates for each of the six kinds in the parser. It changes the
+# seven gates for each of the six kinds in the parser. It changes the
 # connections of 49 nets of release 1.1. The route may release a held signal
 # net where its first pass leaves a short against it, at most one for each
-# of the ten violations that the first pass of the development run left.
+# of the ten violations that the first pass of run 25c left.
 [[goal]]
 figure = "cells_added"
-max    = 75
+max    = 87
 
 [[goal]]
 figure = "cells_removed"

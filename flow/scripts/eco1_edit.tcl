@@ -12,6 +12,10 @@ set dbu   [$block getDbUnitsPerMicron]
 set_back_rc
 set_routing_layers -signal M2-M7 -clock M6-M7
 
+# The clock nets are found from the functional SDC's clocks.
+set ::clock_tree_built 1
+read_mode func
+
 # The global router follows every netlist change from here on.
 global_route -start_incremental
 
@@ -19,6 +23,7 @@ global_route -start_incremental
 # Netlist helpers
 # ------------------------------------------------------------------------------
 set new_cells {}
+set anchor [dict create]
 
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -129,12 +134,13 @@ add_cell eco1_regs_decode_mid  AND4x1_ASAP7_75t_R A $address_n(7) B $address_n(6
 add_cell eco1_regs_decode_low  AND3x1_ASAP7_75t_R A $address_n(2) B $address_n(1) C $address_n(0) Y eco1_decode_low
 add_cell eco1_regs_address4    INVx1_ASAP7_75t_R  A $address_n(4) Y eco1_address4
 add_cell eco1_regs_hit_id      AND4x1_ASAP7_75t_R A eco1_decode_high B eco1_decode_mid C eco1_decode_low D $address_n(4) Y eco1_hit_id
-add_cell eco1_regs_hit_event   AND4x1_ASAP7_75t_R A eco1_decode_high B eco1_decode_mid C eco1_decode_low D eco1_address4 Y eco1_hit_event
+add_cell eco1_regs_hit_event   AND4x2_ASAP7_75t_R A eco1_decode_high B eco1_decode_mid C eco1_decode_low D eco1_address4 Y eco1_hit_event
 
 # Write enable, both polarities for the hold muxes
 add_cell eco1_regs_valid_write   NOR2x1_ASAP7_75t_R  A $valid_n B $write_n Y eco1_valid_write
+dict set anchor [find_inst eco1_regs_valid_write] [find_inst {u_apb.acc_valid$_SDFF_PN0_}]
 add_cell eco1_regs_write_event   AND2x2_ASAP7_75t_R  A eco1_hit_event B eco1_valid_write Y eco1_write_event
-add_cell eco1_regs_write_event_n NAND2x1_ASAP7_75t_R A eco1_hit_event B eco1_valid_write Y eco1_write_event_n
+add_cell eco1_regs_write_event_n NAND2x2_ASAP7_75t_R A eco1_hit_event B eco1_valid_write Y eco1_write_event_n
 
 # Enable flops, set by the core reset. Each flop's QN feeds its hold mux.
 set flop_names {}
@@ -144,14 +150,15 @@ for {set bit 0} {$bit < 4} {incr bit} {
     add_cell eco1_regs_event_hold_$bit AOI22x1_ASAP7_75t_R \
         A1 eco1_write_event A2 $wdata_n($bit) B1 eco1_write_event_n B2 eco1_event_en_n_$bit Y eco1_event_hold_$bit
     add_cell eco1_regs_event_set_$bit OR2x2_ASAP7_75t_R A $reset B eco1_event_hold_$bit Y eco1_event_next_$bit
-    add_cell $flop SDFHx1_ASAP7_75t_L D eco1_event_next_$bit QN eco1_event_en_n_$bit
+    add_cell $flop SDFHx3_ASAP7_75t_L D eco1_event_next_$bit QN eco1_event_en_n_$bit
 }
 
 # Read data. A read of 0x010 in the old netlist gives zero with an error, and
 # capture and reset win over it in the RTL, so each new term is ORed in.
 add_cell eco1_regs_valid_live  NOR2x1_ASAP7_75t_R  A $reset B $valid_n Y eco1_valid_live
+dict set anchor [find_inst eco1_regs_valid_live] [find_inst {u_apb.acc_valid$_SDFF_PN0_}]
 add_cell eco1_regs_read_base   AND3x1_ASAP7_75t_R  A eco1_valid_live B $capture_n C $write_n Y eco1_read_base
-add_cell eco1_regs_read_event  NAND2x1_ASAP7_75t_R A eco1_read_base B eco1_hit_event Y eco1_read_event_n
+add_cell eco1_regs_read_event  NAND2x2_ASAP7_75t_R A eco1_read_base B eco1_hit_event Y eco1_read_event_n
 add_cell eco1_regs_read_id     AND2x2_ASAP7_75t_R  A eco1_read_base B eco1_hit_id Y eco1_read_id
 for {set bit 0} {$bit < 4} {incr bit} {
     add_cell eco1_regs_read_bit_$bit NOR2x1_ASAP7_75t_R A eco1_read_event_n B eco1_event_en_n_$bit Y eco1_read_bit_$bit
@@ -169,14 +176,16 @@ for {set bit 0} {$bit < 4} {incr bit} {
 # Error: an access to 0x010 ends without one, unless the wait limit ends it
 add_cell eco1_regs_limit_clear OR3x1_ASAP7_75t_R   A $limit_term(A1) B $limit_term(A2) C $limit_term(A3) Y eco1_limit_clear
 add_cell eco1_regs_valid       INVx1_ASAP7_75t_R   A $valid_n Y eco1_valid
+dict set anchor [find_inst eco1_regs_valid] [find_inst {u_apb.acc_valid$_SDFF_PN0_}]
 add_cell eco1_regs_error_keep  NAND3x1_ASAP7_75t_R A eco1_hit_event B eco1_valid C eco1_limit_clear Y eco1_error_keep
 set next [add_cell eco1_regs_error AND2x2_ASAP7_75t_R A $error_next B eco1_error_keep Y eco1_error_next]
 move_pin {u_regs.acc_err$_SDFF_PN0_} D $next
 
-# Enable lines to the parser: an inverter at the register file drives the
-# run north, and a buffer at the parser drives the twelve mux inputs.
+# Enable lines to the parser: an inverter beside each flop drives the run
+# north, and a buffer at the parser drives the twelve mux inputs.
 for {set bit 0} {$bit < 4} {incr bit} {
     add_cell eco1_regs_event_drive_$bit INVx3_ASAP7_75t_R A eco1_event_en_n_$bit Y eco1_event_en_line_$bit
+    dict set anchor [find_inst eco1_regs_event_drive_$bit] [find_inst "u_regs.event_en\\\[$bit\\\]\$_SDFFE_PN1P_"]
     add_cell eco1_parser_event_drive_$bit BUFx4_ASAP7_75t_R A eco1_event_en_line_$bit Y eco1_event_en_$bit
 }
 
@@ -202,15 +211,25 @@ dict for {kind select} $kind_selects {
         error "eco1_edit: no net u_parser.kind\[$kind\]"
     }
 
-    add_cell eco1_parser_select_low_$kind  INVx1_ASAP7_75t_R A $low_n Y eco1_select_low_$kind
-    add_cell eco1_parser_select_high_$kind INVx1_ASAP7_75t_R A $high_n Y eco1_select_high_$kind
-    add_cell eco1_parser_enable_01_$kind AO22x1_ASAP7_75t_R \
-        A1 $low_n A2 eco1_event_en_0 B1 eco1_select_low_$kind B2 eco1_event_en_1 Y eco1_enable_01_$kind
-    add_cell eco1_parser_enable_23_$kind AO22x1_ASAP7_75t_R \
-        A1 $low_n A2 eco1_event_en_2 B1 eco1_select_low_$kind B2 eco1_event_en_3 Y eco1_enable_23_$kind
+    # Each select flop drives one inverter beside it, and a second inverter
+    # at the muxes gives the other polarity. The flops lie up to 30 um from
+    # the muxes, too far for their own QN.
+    add_cell eco1_parser_select_low_$kind      INVx3_ASAP7_75t_R A $low_n Y eco1_select_low_$kind
+    add_cell eco1_parser_select_low_n_$kind    INVx2_ASAP7_75t_R A eco1_select_low_$kind Y eco1_select_low_n_$kind
+    add_cell eco1_parser_select_high_$kind     INVx3_ASAP7_75t_R A $high_n Y eco1_select_high_$kind
+    add_cell eco1_parser_select_high_n_$kind   INVx2_ASAP7_75t_R A eco1_select_high_$kind Y eco1_select_high_n_$kind
+    dict set anchor [find_inst eco1_parser_select_low_$kind] [find_inst "$register\\\[$low\\\]\$_DFF_P_"]
+    dict set anchor [find_inst eco1_parser_select_high_$kind] [find_inst "$register\\\[$high\\\]\$_DFF_P_"]
+    add_cell eco1_parser_enable_01_$kind AO22x2_ASAP7_75t_R \
+        A1 eco1_select_low_n_$kind A2 eco1_event_en_0 B1 eco1_select_low_$kind B2 eco1_event_en_1 Y eco1_enable_01_$kind
+    add_cell eco1_parser_enable_23_$kind AO22x2_ASAP7_75t_R \
+        A1 eco1_select_low_n_$kind A2 eco1_event_en_2 B1 eco1_select_low_$kind B2 eco1_event_en_3 Y eco1_enable_23_$kind
     set next [add_cell eco1_parser_kind_$kind AO33x2_ASAP7_75t_R \
-        A1 $kind_net A2 $high_n A3 eco1_enable_01_$kind \
+        A1 $kind_net A2 eco1_select_high_n_$kind A3 eco1_enable_01_$kind \
         B1 $kind_net B2 eco1_select_high_$kind B3 eco1_enable_23_$kind Y eco1_kind_next_$kind]
+    # The gate sits beside the driver of the kind's decode, which now feeds
+    # two of its pins in place of one flop.
+    dict set anchor [find_inst eco1_parser_kind_$kind] [driver_cell $kind_net *]
     move_pin "u_parser.s5_kind\\\[$kind\\\]\$_DFF_P_" D $next
 }
 
@@ -228,8 +247,18 @@ proc cell_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set target [dict create]
+# A cell anchored to another sits at that cell's place or target.
 for {set round 0} {$round < 6} {incr round} {
     foreach cell $new_cells {
+        if {[dict exists $anchor $cell]} {
+            set inst [dict get $anchor $cell]
+            if {[dict exists $target $inst]} {
+                dict set target $cell [dict get $target $inst]
+            } elseif {[$inst isPlaced]} {
+                dict set target $cell [cell_centre $inst]
+            }
+            continue
+        }
         set sum_x 0
         set sum_y 0
         set count 0
@@ -271,6 +300,8 @@ foreach cell $new_cells {
 # ------------------------------------------------------------------------------
 # Clock and scan of the enable flops
 # ------------------------------------------------------------------------------
+source flow/scripts/clock_nets.tcl
+
 # The four flops take the leaf of the register file's gated clock whose
 # buffer is nearest to their mean place, so that one leaf net changes.
 set leaves {}
@@ -313,7 +344,6 @@ puts "eco1_edit: enable flops on [$best_leaf getName]"
 # The four flops enter a chain between two register-file flops, which are
 # clk flops past any lockup latch, next to the new flops. The shift enable
 # is that of the flop that they go ahead of.
-source flow/scripts/clock_nets.tcl
 proc scan_source {net} {
     while 1 {
         set driver NULL

@@ -2,9 +2,10 @@
 # eco1_place.tcl  Placement of ECO cells on filler sites
 # ==============================================================================
 # A new cell takes filler sites only, in the row nearest its target, with one
-# filler site left on each side. Abutting a routed flop, a new cell left its
-# SI or SE pin without an access point (DRT-1231 on run 11). No other cell
-# moves. The fillers that give way are listed, and the sites that they leave
+# filler site left on each side and no M1 or M2 wire of another net over it.
+# Abutting a routed flop, a new cell left its SI or SE pin without an access
+# point (DRT-1231 on run 11), and under a held M2 wire its pins could not be
+# reached without a short (run 25a). No other cell moves. The fillers that give way are listed, and the sites that they leave
 # beside a new cell are filled again with fillers of the same flavour.
 
 # Rows by origin y, and the filler runs of each row as {x0 x1 {fillers}},
@@ -47,6 +48,38 @@ proc fill_sites_init {} {
         lappend row_runs $run
         dict set runs $y $row_runs
     }
+    # M1 and M2 wire of every routed net, as x spans by row
+    global wire_spans
+    set wire_spans [dict create]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} {
+            continue
+        }
+        set walk [odb::dbWirePathItr]
+        $walk begin $wire
+        while {[$walk getNextPath $path]} {
+            while {[$walk getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} {
+                        continue
+                    }
+                } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
+                    continue
+                }
+                set box [$shape getBox]
+                set first [expr {([$box yMin] / $row_height) * $row_height}]
+                for {set y $first} {$y < [$box yMax]} {incr y $row_height} {
+                    dict lappend wire_spans $y [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+
     if {![info exists removed_fillers]} {
         set removed_fillers {}
     }
@@ -82,7 +115,9 @@ proc fill_gap {x0 x1 y orient flavour} {
 
 # Nearest free spot for a cell of the given width; {x y} in database units
 proc free_spot {width target_x target_y} {
-    global runs rows
+    global runs rows wire_spans
+    # A site under another net's M1 or M2 wire counts as 4 um further away.
+    set wire_penalty 4000
     set best {}
     set best_cost inf
     dict for {y row_runs} $runs {
@@ -99,18 +134,47 @@ proc free_spot {width target_x target_y} {
             if {$high < $low} {
                 continue
             }
-            set x [expr {min(max($target_x, $low), $high)}]
-            set x [expr {$origin + (($x - $origin) / $site) * $site}]
-            if {$x < $low} {
-                incr x $site
+            set spans [expr {[dict exists $wire_spans $y] ? [dict get $wire_spans $y] : {}}]
+            set start [expr {min(max($target_x, $low), $high)}]
+            set start [expr {$origin + (($start - $origin) / $site) * $site}]
+            if {$start < $low} {
+                incr start $site
             }
-            if {$x > $high} {
-                continue
-            }
-            set cost [expr {abs($x - $target_x) + $dy}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best [list $x $y]
+            # Sites outward from the target, the nearest free one first
+            for {set step 0} {$step * $site <= $high - $low && $step * $site + $dy < $best_cost} {incr step} {
+                set found 0
+                foreach x [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
+                    if {$x < $low || $x > $high} {
+                        continue
+                    }
+                    set cost [expr {abs($x - $target_x) + $dy}]
+                    if {$cost >= $best_cost} {
+                        continue
+                    }
+                    set left [expr {$x - $site}]
+                    set right [expr {$x + $width + $site}]
+                    set clear 1
+                    foreach span $spans {
+                        if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    if {!$clear} {
+                        set cost [expr {$cost + $wire_penalty}]
+                    }
+                    if {$cost < $best_cost} {
+                        set best_cost $cost
+                        set best [list $x $y]
+                        set found $clear
+                        if {$clear} {
+                            break
+                        }
+                    }
+                }
+                if {$found || $start - $step * $site < $low && $start + $step * $site > $high} {
+                    break
+                }
             }
         }
     }

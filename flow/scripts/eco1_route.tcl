@@ -4,7 +4,10 @@
 # Every net that the ECO did not change keeps its wire as a FIXED wire, which
 # the detailed router neither rips up nor rewrites, and against which it
 # checks every rule. The changed nets, listed by the edit stage, are routed
-# on their new guides.
+# on their new guides. The stage runs in two sessions (ECO_ROUTE_PASS 1 and
+# 2), because a second detailed_route in one session kept the first one's
+# nets: nets whose wires were removed between the two calls were neither
+# routed nor seen as missing.
 source flow/scripts/back_setup.tcl
 source flow/scripts/clock_nets.tcl
 source flow/scripts/clock_wires.tcl
@@ -16,15 +19,18 @@ read_db $eco_dir/$input.odb
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M6-M7
+set ::clock_tree_built 1
+read_mode func
 
+set pass $::env(ECO_ROUTE_PASS)
 set changed [dict create]
-set stream [open $eco_dir/${input}_nets.txt]
+set stream [open $eco_dir/$::env(ECO_NETS)]
 while {[gets $stream name] >= 0} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "eco1_route: changed net $name is not in the design"
     }
-    if {[$net getWire] ne "NULL"} {
+    if {$pass == 1 && [$net getWire] ne "NULL"} {
         error "eco1_route: changed net $name still has a wire"
     }
     dict set changed $name $net
@@ -79,39 +85,101 @@ proc violation_nets {file} {
     return [lsort -unique $names]
 }
 
-set violations [route_pass 1 $::env(ECO_ROUTE_ITERATIONS)]
-puts "eco1_route: pass 1 left $violations violations"
+# The second pass releases the held signal nets named in the first pass's
+# violations, and routes only if the first pass left any.
 set released {}
-if {$violations} {
-    foreach name [violation_nets $eco_dir/${output}_drc_1.rpt] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [dict exists $changed $name] || [dict exists $classes $name] || [$net isSpecial]} {
-            continue
+if {$pass == 1} {
+    set violations [route_pass 1 $::env(ECO_ROUTE_ITERATIONS)]
+} else {
+    set violations [llength [regexp -all -inline -line {^violation type:} \
+        [read [set stream [open $eco_dir/$::env(ECO_FIRST_DRC)]]]]]
+    close $stream
+    puts "eco1_route: the first pass left $violations violations"
+    if {$violations} {
+        foreach name [violation_nets $eco_dir/$::env(ECO_FIRST_DRC)] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [dict exists $changed $name] || [dict exists $classes $name] || [$net isSpecial]} {
+                continue
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set changed $name $net
+            lappend released $name
         }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        dict set changed $name $net
-        lappend released $name
+        puts "eco1_route: [llength $released] held signal nets released: $released"
+        set violations [route_pass 2 64]
     }
-    puts "eco1_route: [llength $released] held signal nets released: $released"
-    set violations [route_pass 2 64]
-    puts "eco1_route: pass 2 left $violations violations"
 }
+puts "eco1_route: pass $pass left $violations violations"
 
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 lassign [clock_wire_changes $clock_before [clock_wire_shapes]] changed_nets changed_pieces
-puts "eco1_route: $violations violations, $changed_nets clock nets changed ($changed_pieces shapes)"
+puts "eco1_route: $violations violations, $changed_nets clock nets changed by this pass ($changed_pieces shapes)"
+write_db $eco_dir/$output.odb
+if {$pass == 1} {
+    exit 0
+}
+
+# Clock wires against release 1.1, read into a database of its own: every
+# trunk net must keep its wire shape for shape.
+proc start_wire_shapes {file names} {
+    set start [odb::dbDatabase_create]
+    odb::read_db $start $file
+    set block [[$start getChip] getBlock]
+    set shapes [dict create]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    foreach name $names {
+        set net [$block findNet $name]
+        set list {}
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            set walk [odb::dbWirePathItr]
+            $walk begin [$net getWire]
+            while {[$walk getNextPath $path]} {
+                while {[$walk getNextShape $piece]} {
+                    set shape [$piece cget -shape]
+                    set box [$shape getBox]
+                    if {[$shape isVia]} {
+                        set via [$shape getTechVia]
+                        set layer [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+                    } else {
+                        set layer [[$shape getTechLayer] getName]
+                    }
+                    lappend list [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        dict set shapes $name [lsort $list]
+    }
+    odb::dbDatabase_destroy $start
+    return $shapes
+}
+set now [clock_wire_shapes]
+set then [start_wire_shapes $::env(ECO_START) [dict keys $now]]
+set changed_clock {}
+foreach class {trunk leaf} {
+    set nets {}
+    dict for {name kind} $classes {
+        if {$kind eq $class && [dict get $now $name] ne [dict get $then $name]} {
+            lappend nets $name
+        }
+    }
+    dict set changed_clock $class $nets
+    puts "eco1_route: [llength $nets] $class nets changed against release 1.1: $nets"
+}
 set stream [open $eco_dir/${output}_released.txt w]
 puts $stream [join $released \n]
 close $stream
-write_db $eco_dir/$output.odb
 check_antennas -report_file $eco_dir/${output}_antennas.rpt
 if {![design_is_routed]} {
     error "eco1_route: the design has unrouted nets"
 }
 if {$violations} {
     error "eco1_route: $violations routing violations are left"
+}
+if {[llength [dict get $changed_clock trunk]]} {
+    error "eco1_route: the route changed trunk nets"
 }
