@@ -181,3 +181,53 @@ The default draw, repeated with the ``waits`` run, still gives 30 of 30
 and 18 of 20, with the two survivors of section 3 unchanged. Coverage
 with the ``waits`` run (``signoff run signoff/grodno_tc.toml --only
 coverage``) is 510 of 510 lines and 140 of 140 branches.
+
+4 Revision 1.2
+==============
+
+Revision 1.2 (EVENT_EN, Grodno-TC interface specification, section 5.5)
+is verified with the testbench and model of the patch ``eco/event_enable.patch``,
+written from the specification by an author other than the RTL's. The
+sign-off command allows twelve runs, so a run may name several tests
+(``+test=frames,event_types``). The first test of a run keeps the stimulus
+of release 1.1, and each later one starts after a short core reset with an
+access to EVENT_EN in the first cycle after it. The new tests and the
+release tests that gained revision 1.2 cases are given in the following
+table.
+
+==================  ======================================================================
+Test                Contents
+==================  ======================================================================
+``event_types``     The old software sequence first (CONTROL written 0x1, EVENT_EN never
+                    written), then thirteen EVENT_EN values, 0x0 and 0xFFFF_FFF5 among
+                    them. Each value sends every messageType on L2 and IPv4/UDP with 0, 1
+                    and 2 tags, with bad and inverted FCS, a straddling predicted FCS and
+                    a two-tag carry, and reads FRAMES, CORRECTED and STOMPED exactly.
+``event_writes``    Writes between the SOP and word 1 of IPv4 and two-tag L2 frames (the
+                    new value applies) and before word 0 of L2 frames with up to one tag,
+                    on 40 channels; writes between frames of one channel while the others
+                    carry traffic. Frames whose rewrite word would fall in a write's free
+                    window carry only types whose bit does not change, and the model
+                    flags any other as a testbench fault.
+``registers``       Reset value and read-back of EVENT_EN, bits 31:4 reading zero, errors
+                    at 0x014, 0x018, 0x030, 0x110, 0x210 and 0x011 without effect, and an
+                    access to 0x010 in the first cycle after a double reset.
+``core_reset``      A write to 0x010 during the reset ends with an error; a core reset in
+                    mid-traffic after EVENT_EN was changed returns it to 0xF, read in the
+                    first cycle after the reset.
+``apb_reset``       EVENT_EN keeps its value through each ``presetn`` pulse; accesses to
+                    0x010 in the first cycle after the release.
+==================  ======================================================================
+
+On the patched RTL all twelve runs pass, the workload measures 272.05
+Gb/s, and every run 11 cycles of latency. Coverage is 519 of 519 lines and
+144 of 144 branches. The mutant draw caught 30 of 30 data mutants and 18
+of 20 control mutants. The two survivors are the release's pair under new
+numbers, 93 (``u_apb.start`` stuck at 1) and 105 (``~rst_n`` inverted in
+the rewrite unit's clock-gate enable). The own gate-activity check, run
+with the ECO's design file on copies of the patched RTL that carry each of
+them, failed on both (request gate opened with its enable low in 205 to 526
+cycles a run, and the rewrite gate in 608 to 10,108), and passed on the
+patched RTL. A model that ignores EVENT_EN fails ``event_types``,
+``event_writes``, ``core_reset`` and ``apb_reset``, and one that reads it
+at the SOP word fails ``event_writes``.

@@ -52,8 +52,36 @@ wire off their layers, worst clock pin 57.0 ps at SS).
 | 1.0 | 23fbac8 | 13 | SIGNOFF PASS, 28 passed | fails at SS and FF | no |
 | 1.1 | bc12c87 | 22, and 24 from an empty build folder | SIGNOFF PASS, 28 passed | passes at SS and FF | yes |
 
-The table below gives each target with its figure and the run that made
-it: runs 22 and 24 for release 1.1, with run 19 (the tree before the trunk
+**Revision 1.2 (event-type enable) is in progress and not signed off.** It
+adds the EVENT_EN register at 0x010 (bits 3:0, reset 0xF) and the ID
+0x4754_0101 (Grodno-TC interface specification, section 5.5) as a
+functional ECO on release 1.1's final database. The RTL, model and
+testbench changes are one patch, `eco/event_enable.patch`, which `make`
+applies to a copy in `build/eco1/src`; `rtl/`, `tb/`, `models/` and the
+release's flow scripts are unchanged, so `make` still rebuilds release 1.1
+with the same stage keys. The ECO stages (`flow/eco1.mk`) add the cells by
+name on filler sites of release 1.1's layout, route the changed nets with
+every other wire held, allow only flavour swaps as repair, and write the
+views in `build/eco1/back`. Its configuration is
+`signoff/grodno_tc_eco1.toml`, with its own design file, a [frozen] table
+that starts at release 1.1's final database, and its own goals. The
+figures so far come from runs 25a to 25d on run 24's databases, made
+stage by stage by hand; no `make signoff` has built revision 1.2 yet.
+
+| Revision 1.2 target | Limit | Measured | Run |
+|---|---|---|---|
+| Bench, coverage, mutants on the patched RTL | as release 1.1 | 12 runs pass (272.05 Gb/s, 11 cycles); 519 of 519 lines and 144 of 144 branches; 30 of 30 data and 18 of 20 control mutants (survivors 93 and 105, the release's pair, caught by the own gate-activity check on mutated copies) | sign-off function groups on commit aca9e2b's patch |
+| Four-state reset, gate activity on the patched RTL | pass | pass, pass | `scripts/reset_x.sh`, `scripts/gate_activity.sh` with the ECO's design file |
+| Cells added, removed, moved (goals) | at most 87, 0, 0 | 75, 0, 0 on run 25a's first edit; the edit of commit f9ea2fa adds 87 | command's `frozen` check on run 25a |
+| Nets rerouted (goal) | at most 59 | 49 on run 25a's edit; 57 after run 25c's route (eight held nets released) | `frozen` check, run 25c record |
+| Clock trunk nets changed | 0 | 0, one leaf net changed (run 25c) | route stage's comparison with release 1.1 |
+| Equivalence with the patched RTL's synthesis | every point proved | 32 of 5,439 next states (`u_crc_check.s3_data_term`) undecided at the command's largest effort, every other point proved | run 25a, `equiv` |
+| Routing | clean | clean after two passes (run 25c); run 25d in progress | runs 25c and 25d |
+| Slew at SS | 75 ps | 53 misses up to 96 ps on run 25c; none on run 25d's global-route estimate | runs 25c and 25d |
+| Setup and hold | 0 ps or more | +4.7 ps at SS and +10.6 ps at FF on run 25c before repair | run 25c |
+
+The table below gives each target of release 1.1 with its figure and the
+run that made it: runs 22 and 24 for release 1.1, with run 19 (the tree before the trunk
 stages) and run 13 (release 1.0) beside it where they differ.
 
 ## Targets and results
@@ -116,6 +144,7 @@ is also stated in the Grodno-TC implementation plan, section 1.
 |---|---|
 | `clock_transition` (tool) | Tried again on run 24 with the command's version 1.6d, as on run 22: `clocks` judged the 5,432 register clock pins at TT only (worst 24.8 ps), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and passes on runs 22 and 24 (38.4 ps at SS, 30.8 ps at FF) |
 | ECO repair round and the clock wires | Runs 19, 22 and 24 needed none. Written as FIXED while the round's router runs, the clock wires were left as they were in trial 19g; no sign-off run has taken this round yet |
+| Revision 1.2 | Not signed off. Open: the route, repair, views and sign-off of the edit of commit f9ea2fa (run 25d was routing when these records were written); one `make signoff` from a clean checkout that builds release 1.1 and revision 1.2; the 32 undecided `equiv` points (row `grodno_tc_eco1:equiv:registers` in `signoff/pending`, for which no own check stands in yet); the flavour-swap procedure of the release's ECO stage (`flow/scripts/vt_swap.tcl`) stops on a slew miss whose driver is a flop, since it looks the driver up by its timing name (run 25c), so the ECO must reach its repair stage without slew misses |
 | Duplicated marker parsing | `flow/scripts/trunks.tcl` and `flow/scripts/trunk_repair.tcl` each read the nets named in a detailed-route marker report with the same few lines; left as they are in the release, since moving them into `clock_wires.tcl` would change the inputs of the trunk stage |
 
 Known weaknesses: setup margins are small (+4.9 ps on run 22 at
