@@ -14,13 +14,22 @@ gds   = "build/eco1/back/final.gds"
 # Frozen layout of release 1.1
 # ------------------------------------------------------------------------------
 # The ECO starts from release 1.1's final database, which make rebuilds from
-# the release's own sources. The netlist, the logic and the clock tree change
-# by the function of revision 1.2, and fillers give way where the new cells
-# stand, so only the items below are kept.
+# the release's own sources. Every cell, connection and clock sink of the
+# release is kept but for the new cells and flops and the twelve flops whose
+# D or SI pin the change moves: the six s5_kind flops, acc_rdata[3:0],
+# acc_err and the chain flop after the new flops. The logic item is not
+# kept, because the function changes, nor base_layers, because fillers give
+# way where the new cells stand.
 [frozen]
 start  = "build/back/final.odb"
-keep   = ["ports", "outline", "pins", "pin_order", "placement"]
-reason = "revision 1.2 adds the EVENT_EN logic on free sites of release 1.1's layout, and no cell of the release moves"
+keep   = ["ports", "outline", "pins", "pin_order", "placement", "netlist", "clock_tree"]
+except = [
+    "eco1_*", "u_regs.event_en*", "u_parser.s5_kind*",
+    "u_regs.acc_rdata[0]$_SDFF_PN0_", "u_regs.acc_rdata[1]$_SDFF_PN0_",
+    "u_regs.acc_rdata[2]$_SDFF_PN0_", "u_regs.acc_rdata[3]$_SDFF_PN0_",
+    "u_regs.acc_err$_SDFF_PN0_", "u_regs.wait_count[6]$_SDFFE_PP0P_",
+]
+reason = "revision 1.2 adds the EVENT_EN logic on free sites of release 1.1's layout and moves the D or SI pins of twelve flops; no cell of the release moves"
 
 # ------------------------------------------------------------------------------
 # Targets of the ECO
