@@ -385,7 +385,11 @@ wiring, against which the router checks no corner-spacing or end-of-line
 rule, and on run 14 it left 154 places where signal wires came too close
 to a clock wire. The other routed only the touched nets and stopped on
 pins of untouched nets without an access point (DRT-1231; run 11, and
-trial 19a with every cell's access computed again). The global-route
+trial 19a with every cell's access computed again). Run 25b found the
+cause at trial 19a's pin: the D pin of ``u_regs.dropped[7]`` has one access
+point, 3 nm east of a gcell line that its shape and its old wire cross, and
+a router worker whose box ends on that line finds the pin through the old
+wire when it rips the net up, but keeps no access point outside its box. The global-route
 stage repeats its slew repair until a pass changes no cell (at most three
 more passes), so that the routed database reaches the ECO stage with no
 miss on its own estimate; on run 18 one pin left that stage at 76.1 ps.
@@ -467,3 +471,34 @@ head one chain and meet the ``clk`` flops through a lockup latch. The
 macros are not on the chains, and their writes are blocked while
 ``scan_en`` is high. A chain never ends on the first stage of a
 synchronizer.
+
+9 Revision 1.2
+==============
+
+Revision 1.2 adds EVENT_EN (Grodno-TC interface specification, section
+5.5) as a functional ECO on release 1.1's final database, so that the
+release's layout, clock tree and sign-off are kept and only the new logic
+is placed and routed.
+
+The four enable flops sit in the register file on a leaf of its gated
+clock and decode, write and read like CONTROL. Their values run north to
+the parser through an inverter beside each flop and a buffer at the
+parser. There they gate the six event kinds at the D inputs of
+``s5_kind``: for each kind, the two low bits of the messageType byte that
+the kind's decode reads select one enable bit through two AO22 gates and
+one AO33, which also takes the kind's decode. The messageType flops lie up
+to 30 um from the muxes, so each drives only an inverter beside it. The
+read data and error of 0x010 and the new ID bit are ORed into the D inputs
+of ``acc_rdata[3:0]`` and ANDed into ``acc_err``. The error term uses the
+OR of the first group of the release's OA33 gate ahead of ``acc_err``,
+which is low exactly when the wait limit ends an access, because
+``acc_valid`` enters that gate only in its second group. The change takes
+87 cells.
+
+The new flops enter a chain between two register-file flops, which are
+``clk`` flops past any lockup latch, so the longest chain grows from 340 to
+344 flops. A new cell takes filler sites only, one site clear of any other
+cell and, where a site within 4 um allows, under no M1 or M2 wire of
+another net. The route holds every unchanged net as a FIXED wire (section
+6.5 explains why an old wire must not be ripped up). The repair may only
+swap flavours, and every trunk net must keep its wire shape for shape.
