@@ -65,11 +65,19 @@ abstract_check_eco1: eco1_views
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
-.PHONY: layout_png
+.PHONY: layout_png layout_png_eco1
 
 # Draws the final database as it is and starts no stage of the flow
 layout_png:
 	LAYOUT_DB=$(BACK_DIR)/final.odb LAYOUT_TABLE=$(BACK_DIR)/grodno_tc_layout.tsv \
 	    openroad -exit -no_init -threads 1 -python scripts/layout_png.py
 	LAYOUT_TABLE=$(BACK_DIR)/grodno_tc_layout.tsv LAYOUT_PNG=$(BACK_DIR)/grodno_tc_layout.png \
+	    klayout -zz -r scripts/layout_png.py
+
+# Revision 1.2's final database with the ECO's cells marked
+layout_png_eco1:
+	LAYOUT_DB=$(ECO1_BACK)/final.odb LAYOUT_TABLE=$(ECO1_BACK)/grodno_tc_layout.tsv \
+	    LAYOUT_MARK=$(ECO1_BACK)/1_edit_cells.txt \
+	    openroad -exit -no_init -threads 1 -python scripts/layout_png.py
+	LAYOUT_TABLE=$(ECO1_BACK)/grodno_tc_layout.tsv LAYOUT_PNG=$(ECO1_BACK)/grodno_tc_layout.png \
 	    klayout -zz -r scripts/layout_png.py

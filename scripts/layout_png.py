@@ -22,7 +22,7 @@ STRAP_LAYERS = ("M8", "M9")
 # ------------------------------------------------------------------------------
 # Shapes from the database
 # ------------------------------------------------------------------------------
-def extract(database, table_path):
+def extract(database, table_path, marked_path=None):
     if not os.path.isfile(database):
         raise RuntimeError(f"layout_png: cannot read {database}")
     db = odb.dbDatabase.create()
@@ -40,6 +40,16 @@ def extract(database, table_path):
             for iterm in net.getITerms():
                 if iterm.isOutputSignal():
                     tree.add(iterm.getInst().getId())
+
+    # Cells named in the marked list (first word of each line) are drawn as
+    # marked, over every unit colour
+    marked = set()
+    if marked_path:
+        with open(marked_path) as listing:
+            marked = {line.split()[0].replace("\\", "") for line in listing if line.strip()}
+        found = {inst.getName().replace("\\", "") for inst in block.getInsts()} & marked
+        if found != marked:
+            raise RuntimeError(f"layout_png: {len(marked - found)} marked cells are not in {database}")
 
     # Cells and seeds
     drawn_types = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}
@@ -104,8 +114,9 @@ def extract(database, table_path):
         for inst in macros:
             values = " ".join(f"{value:.3f}" for value in box_um(inst.getBBox()))
             table.write(f"macro {inst.getName()} {values}\n")
+        marked_ids = {inst.getId() for inst in block.getInsts() if inst.getName().replace("\\", "") in marked}
         for key, (kind, box) in cells.items():
-            unit = unit_of.get(key, "none")
+            unit = "marked" if key in marked_ids else unit_of.get(key, "none")
             values = " ".join(f"{value:.3f}" for value in box)
             table.write(f"cell {kind} {unit} {values}\n")
         for net in block.getNets():
@@ -144,6 +155,7 @@ def render(table_path, png_path):
         "u_apb":       0xE377C2,
         "u_regs":      0x393B79,
         "clock":       0x000000,
+        "marked":      0xFF0000,
         "macro":       0x505050,
         "die":         0x000000,
         "label":       0xFFFFFF,
@@ -185,7 +197,12 @@ def render(table_path, png_path):
             elif fields[0] == "cell":
                 kind, unit = fields[1:3]
                 x0, y0, x1, y1 = (float(value) for value in fields[3:7])
-                top.shapes(layers["clock" if kind == "clock" else unit]).insert(pya.DBox(x0, y0, x1, y1))
+                if unit == "marked":
+                    # Marked cells are drawn 0.6 um larger all round to be seen
+                    top.shapes(layers["marked"]).insert(pya.DBox(x0 - 0.6, y0 - 0.6, x1 + 0.6, y1 + 0.6))
+                    counts["marked"] += 1
+                else:
+                    top.shapes(layers["clock" if kind == "clock" else unit]).insert(pya.DBox(x0, y0, x1, y1))
                 counts["cell"] += 1
             elif fields[0] == "strap":
                 x0, y0, x1, y1 = (float(value) for value in fields[2:6])
@@ -201,8 +218,8 @@ def render(table_path, png_path):
 
     # Legend
     bounds = die.bbox()
-    entries = UNITS + ["none", "clock", "macro", "strap"]
-    names = {"none": "no unit", "clock": "clock tree", "macro": "SRAM macro",
+    entries = UNITS + ["none", "clock", "macro", "strap"] + (["marked"] if counts["marked"] else [])
+    names = {"none": "no unit", "clock": "clock tree", "macro": "SRAM macro", "marked": "ECO cell",
              "strap": "/".join(STRAP_LAYERS) + " straps"}
     columns = 5
     pitch_x = bounds.width() / columns
@@ -264,6 +281,6 @@ except ImportError:
     odb = None
 
 if odb is not None:
-    extract(os.environ["LAYOUT_DB"], os.environ["LAYOUT_TABLE"])
+    extract(os.environ["LAYOUT_DB"], os.environ["LAYOUT_TABLE"], os.environ.get("LAYOUT_MARK"))
 else:
     render(os.environ["LAYOUT_TABLE"], os.environ["LAYOUT_PNG"])
