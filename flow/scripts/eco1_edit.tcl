@@ -2,6 +2,7 @@
 # eco1_edit.tcl  Revision 1.2 netlist change, placement and global route
 # ==============================================================================
 source flow/scripts/back_setup.tcl
+source flow/scripts/clock_nets.tcl
 
 set eco_dir $::env(ECO_DIR)
 read_db $::env(ECO_START)
@@ -300,7 +301,6 @@ foreach cell $new_cells {
 # ------------------------------------------------------------------------------
 # Clock and scan of the enable flops
 # ------------------------------------------------------------------------------
-source flow/scripts/clock_nets.tcl
 
 # The four flops take the leaf of the register file's gated clock whose
 # buffer is nearest to their mean place, so that one leaf net changes.

@@ -2,7 +2,8 @@
 # eco1_place.tcl  Placement of ECO cells on filler sites
 # ==============================================================================
 # A new cell takes filler sites only, in the row nearest its target, with one
-# filler site left on each side and no M1 or M2 wire of another net over it.
+# filler site left on each side, no M1 or M2 clock wire over it and, where a
+# site within 4 um allows, no M1 or M2 wire of another net.
 # Abutting a routed flop, a new cell left its SI or SE pin without an access
 # point (DRT-1231 on run 11), and under a held M2 wire its pins could not be
 # reached without a short (run 25a). No other cell moves. The fillers that give way are listed, and the sites that they leave
@@ -48,9 +49,12 @@ proc fill_sites_init {} {
         lappend row_runs $run
         dict set runs $y $row_runs
     }
-    # M1 and M2 wire of every routed net, as x spans by row
-    global wire_spans
+    # M1 and M2 wire of every routed net, as x spans by row, those of clock
+    # nets apart
+    global wire_spans clock_spans
     set wire_spans [dict create]
+    set clock_spans [dict create]
+    set classes [clock_net_classes]
     set path [odb::dbWirePath]
     set piece [odb::dbWirePathShape]
     foreach net [$block getNets] {
@@ -74,7 +78,11 @@ proc fill_sites_init {} {
                 set box [$shape getBox]
                 set first [expr {([$box yMin] / $row_height) * $row_height}]
                 for {set y $first} {$y < [$box yMax]} {incr y $row_height} {
-                    dict lappend wire_spans $y [list [$box xMin] [$box xMax]]
+                    if {[dict exists $classes [$net getName]]} {
+                        dict lappend clock_spans $y [list [$box xMin] [$box xMax]]
+                    } else {
+                        dict lappend wire_spans $y [list [$box xMin] [$box xMax]]
+                    }
                 }
             }
         }
@@ -115,7 +123,7 @@ proc fill_gap {x0 x1 y orient flavour} {
 
 # Nearest free spot for a cell of the given width; {x y} in database units
 proc free_spot {width target_x target_y} {
-    global runs rows wire_spans
+    global runs rows wire_spans clock_spans
     # A site under another net's M1 or M2 wire counts as 4 um further away.
     set wire_penalty 4000
     set best {}
@@ -135,6 +143,7 @@ proc free_spot {width target_x target_y} {
                 continue
             }
             set spans [expr {[dict exists $wire_spans $y] ? [dict get $wire_spans $y] : {}}]
+            set clocks [expr {[dict exists $clock_spans $y] ? [dict get $clock_spans $y] : {}}]
             set start [expr {min(max($target_x, $low), $high)}]
             set start [expr {$origin + (($start - $origin) / $site) * $site}]
             if {$start < $low} {
@@ -153,6 +162,17 @@ proc free_spot {width target_x target_y} {
                     }
                     set left [expr {$x - $site}]
                     set right [expr {$x + $width + $site}]
+                    # Never under a clock wire, which no pass may move
+                    set blocked 0
+                    foreach span $clocks {
+                        if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
+                            set blocked 1
+                            break
+                        }
+                    }
+                    if {$blocked} {
+                        continue
+                    }
                     set clear 1
                     foreach span $spans {
                         if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
