@@ -73,10 +73,10 @@ if {![info exists ::env(WORST_PATHS_SECTION)]} {
         if {$unconstrained == 0} {
             lappend report "" "$title, no endpoint unconstrained"
         } elseif {$enable_pins == $unconstrained && $mode eq "scan_shift"} {
-            lappend report "" "$title, $unconstrained endpoints unconstrained, every one the SE pin of a scan flop:" \
+            lappend report "" "$title, $unconstrained endpoints unconstrained, every one the SE pin of a scan flop or clock gate:" \
                 "scan_en's case is lifted in this session and the mode gives the port no input delay, as it is static while the chains shift"
         } else {
-            lappend report "" "$title, $unconstrained endpoints unconstrained, $enable_pins of them SE pins of scan flops"
+            lappend report "" "$title, $unconstrained endpoints unconstrained, $enable_pins of them SE pins of scan flops or clock gates"
         }
         lappend report [format "  %-4s %9s %5s %4s  %-26s %-46s %s" Rank "Slack ps" Cells Buf Class Start End]
         set rank 0
@@ -281,7 +281,7 @@ if {[llength $rows] < $path_count} {
 }
 
 # Endpoints that the mode leaves untimed, for the section's title, with the
-# number of them that are scan-enable pins of scan flops
+# number of them that are scan-enable pins of scan flops and clock gates
 tee -quiet -variable text {check_setup -verbose -unconstrained_endpoints}
 set unconstrained 0
 if {[string trim $text] ne "" &&
@@ -295,7 +295,7 @@ foreach line [split $text \n] {
         continue
     }
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+    if {$inst ne "NULL" && [regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
         incr enable_pins
     }
 }
