@@ -76,7 +76,7 @@ stage by stage by hand; no `make signoff` has built revision 1.2 yet.
 | Nets rerouted (goal) | at most 59 | 49 on run 25a's edit; 57 after run 25c's route (eight held nets released) | `frozen` check, run 25c record |
 | Clock trunk nets changed | 0 | 0, one leaf net changed (run 25c) | route stage's comparison with release 1.1 |
 | Equivalence with the patched RTL's synthesis | every point proved | 32 of 5,439 next states (`u_crc_check.s3_data_term`) undecided at the command's largest effort, every other point proved | run 25a, `equiv` |
-| Routing | clean | clean after two passes on run 25c (the 75-cell edit); run 25d's 87-cell edit kept two shorts against clock leaf nets through its second pass (stopped); run 25e, whose cells avoid clock wires, was in its first pass when these records were written | runs 25c to 25e |
+| Routing | clean | clean after two passes on run 25c (the 75-cell edit); run 25d's 87-cell edit kept two shorts against clock leaf nets through its second pass (stopped); run 25e, whose cells avoid clock wires, left one short against a held signal net after its first pass, which the second pass releases; that pass was not run | runs 25c to 25e |
 | Slew at SS | 75 ps | 53 misses up to 96 ps on run 25c; none on run 25d's global-route estimate | runs 25c and 25d |
 | Setup and hold | 0 ps or more | +4.7 ps at SS and +10.6 ps at FF on run 25c before repair | run 25c |
 
@@ -144,7 +144,7 @@ is also stated in the Grodno-TC implementation plan, section 1.
 |---|---|
 | `clock_transition` (tool) | Tried again on run 24 with the command's version 1.6d, as on run 22: `clocks` judged the 5,432 register clock pins at TT only (worst 24.8 ps), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and passes on runs 22 and 24 (38.4 ps at SS, 30.8 ps at FF) |
 | ECO repair round and the clock wires | Runs 19, 22 and 24 needed none. Written as FIXED while the round's router runs, the clock wires were left as they were in trial 19g; no sign-off run has taken this round yet |
-| Revision 1.2 | Not signed off. Open: the route, repair, views and sign-off of the edit of commit 1c2356b (run 25e was in its first route pass when these records were written); one `make signoff` from a clean checkout that builds release 1.1 and revision 1.2; the 32 undecided `equiv` points (row `grodno_tc_eco1:equiv:registers` in `signoff/pending`; the command's frozen netlist item, which finds every other cell and connection of release 1.1 unchanged on run 25d's edit, stands in, as those bits are release 1.1's proved gates); the flavour-swap procedure of the release's ECO stage (`flow/scripts/vt_swap.tcl`) stops on a slew miss whose driver is a flop, since it looks the driver up by its timing name (run 25c), so the ECO must reach its repair stage without slew misses |
+| Revision 1.2 | Not signed off. Open: the second route pass, repair, views and sign-off of the edit of commit 1c2356b (run 25e stopped after its first pass with one releasable short); one `make signoff` from a clean checkout that builds release 1.1 and revision 1.2; the 32 undecided `equiv` points (row `grodno_tc_eco1:equiv:registers` in `signoff/pending`; the command's frozen netlist item, which finds every other cell and connection of release 1.1 unchanged on run 25d's edit, stands in, as those bits are release 1.1's proved gates); the flavour-swap procedure of the release's ECO stage (`flow/scripts/vt_swap.tcl`) stops on a slew miss whose driver is a flop, since it looks the driver up by its timing name (run 25c), so the ECO must reach its repair stage without slew misses |
 | Duplicated marker parsing | `flow/scripts/trunks.tcl` and `flow/scripts/trunk_repair.tcl` each read the nets named in a detailed-route marker report with the same few lines; left as they are in the release, since moving them into `clock_wires.tcl` would change the inputs of the trunk stage |
 
 Known weaknesses: setup margins are small (+4.9 ps on run 22 at
