@@ -124,7 +124,9 @@ if {$pass == 1} {
 }
 
 # Clock wires against release 1.1, read into a database of its own: every
-# trunk net must keep its wire shape for shape.
+# trunk net must keep its wire shape for shape. The walk repeats that of
+# clock_wire_shapes for another block, because clock_nets.tcl is an input of
+# release 1.1's stages and stays as it is.
 proc start_wire_shapes {file names} {
     set start [odb::dbDatabase_create]
     odb::read_db $start $file

@@ -145,7 +145,7 @@ is also stated in the Grodno-TC implementation plan, section 1.
 | `clock_transition` (tool) | Tried again on run 24 with the command's version 1.6d, as on run 22: `clocks` judged the 5,432 register clock pins at TT only (worst 24.8 ps), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and passes on runs 22 and 24 (38.4 ps at SS, 30.8 ps at FF) |
 | ECO repair round and the clock wires | Runs 19, 22 and 24 needed none. Written as FIXED while the round's router runs, the clock wires were left as they were in trial 19g; no sign-off run has taken this round yet |
 | Revision 1.2 | Not signed off. Open: the second route pass, repair, views and sign-off of the edit of commit 1c2356b (run 25e stopped after its first pass with one releasable short); one `make signoff` from a clean checkout that builds release 1.1 and revision 1.2; the 32 undecided `equiv` points (row `grodno_tc_eco1:equiv:registers` in `signoff/pending`; the command's frozen netlist item, which finds every other cell and connection of release 1.1 unchanged on run 25d's edit, stands in, as those bits are release 1.1's proved gates); the flavour-swap procedure of the release's ECO stage (`flow/scripts/vt_swap.tcl`) stops on a slew miss whose driver is a flop, since it looks the driver up by its timing name (run 25c), so the ECO must reach its repair stage without slew misses |
-| Duplicated marker parsing | `flow/scripts/trunks.tcl` and `flow/scripts/trunk_repair.tcl` each read the nets named in a detailed-route marker report with the same few lines; left as they are in the release, since moving them into `clock_wires.tcl` would change the inputs of the trunk stage |
+| Duplicated code | `flow/scripts/trunks.tcl` and `flow/scripts/trunk_repair.tcl` each read the nets named in a detailed-route marker report with the same few lines; the ECO's `eco1_route.tcl` repeats the wire walk of `clock_wire_shapes` for release 1.1's database, and `eco1_repair.tcl` the flavour-swap sequence of the release's `eco.tcl`. All are left so, since moving them into shared files would change the inputs of release 1.1's stages |
 
 Known weaknesses: setup margins are small (+4.9 ps on run 22 at
 `u_counters.update_written`, after four flavour swaps on that path, and
