@@ -42,14 +42,19 @@ ci:
 
 # Release 1.1 and revision 1.2 from a clean checkout to GDS, then the command
 # and the own checks on each, every check run to its end. Logs are in
-# build/signoff and build/signoff_eco1.
-signoff: views eco1_views eco1_synth
-	status=0; \
-	BACK_DIR=$(BACK_DIR) BACK_THREADS=$(BACK_THREADS) THREADS=$(THREADS) scripts/signoff_all.sh || status=1; \
+# build/signoff and build/signoff_eco1. With make -j2 -k the release's checks
+# run while the ECO stages build revision 1.2, and a failed check of one
+# configuration does not stop the other's.
+.PHONY: signoff_release signoff_eco1
+signoff: signoff_release signoff_eco1
+
+signoff_release: views
+	BACK_DIR=$(BACK_DIR) BACK_THREADS=$(BACK_THREADS) THREADS=$(THREADS) scripts/signoff_all.sh
+
+signoff_eco1: eco1_views eco1_synth
 	BACK_DIR=$(ECO1_BACK) BACK_THREADS=$(BACK_THREADS) THREADS=$(THREADS) SIGNOFF_CONFIG=signoff/grodno_tc_eco1.toml \
 	    TARGETS_ODB=$(ECO1_BACK)/final.odb TARGETS_START=$(FRONT_DIR)/3_scan.odb \
-	    scripts/signoff_all.sh -o build/signoff_eco1 || status=1; \
-	exit $$status
+	    scripts/signoff_all.sh -o build/signoff_eco1
 
 # Liberty abstract against the flat block's timing at SS and FF
 .PHONY: abstract_check

@@ -197,7 +197,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 kit as installed.
 | `make sim` | Sign-off function groups on the RTL |
 | `make place` | Synthesis through detailed placement |
 | `make views` | Whole flow to GDS and the hand-off views |
-| `make signoff` | Everything from a clean checkout, then the sign-off command and every own check, each run to its end by `scripts/signoff_all.sh`, with logs, result lines, a summary and the worst-path table in `build/signoff` |
+| `make -j2 -k signoff` | Everything from a clean checkout (release 1.1, then revision 1.2 by its ECO stages), then the sign-off command and every own check on each, each run to its end by `scripts/signoff_all.sh`, with logs, result lines, a summary and the worst-path table in `build/signoff` and `build/signoff_eco1`. With `-j2` the release's checks run beside the ECO stages; plain `make signoff` runs the same steps one after another |
 | `make reset_x` | Four-state reset simulation of the RTL (Icarus) |
 | `make scan_flush` | Shift through every scan chain of the routed netlist |
 | `make gate_activity` | Clock-gate activity of the RTL under the testbench (own check) |
