@@ -99,6 +99,13 @@ do-eco1_route:
 	env ECO_ROUTE_PASS=2 ECO_INPUT=2_route_first ECO_OUTPUT=2_route ECO_NETS=1_edit_nets.txt ECO_START=$(BACK_DIR)/final.odb \
 	    ECO_FIRST_DRC=2_route_first_drc_1.rpt $(ECO1_OPENROAD) flow/scripts/eco1_route.tcl
 
+# Functional repair, shift-mode hold repair, and a functional check of the
+# result, each in a session of its own on the routed database's SPEF
 do-eco1_repair:
 	env BACK_STAGE=2_route $(ECO1_OPENROAD) flow/scripts/extract.tcl
-	env ECO_INPUT=2_route ECO_OUTPUT=13_eco $(ECO1_OPENROAD) flow/scripts/eco1_repair.tcl
+	env ECO_MODE=func ECO_INPUT=2_route ECO_OUTPUT=13_eco_func ECO_SPEF=2_route \
+	    $(ECO1_OPENROAD) flow/scripts/eco1_repair.tcl
+	env ECO_MODE=scan_shift ECO_INPUT=13_eco_func ECO_OUTPUT=13_eco_shift ECO_SPEF=2_route \
+	    $(ECO1_OPENROAD) flow/scripts/eco1_repair.tcl
+	env ECO_MODE=func ECO_SWAP=0 ECO_INPUT=13_eco_shift ECO_OUTPUT=13_eco ECO_SPEF=2_route \
+	    $(ECO1_OPENROAD) flow/scripts/eco1_repair.tcl
