@@ -86,7 +86,10 @@ proc violation_nets {file} {
 }
 
 # The second pass releases the held signal nets named in the first pass's
-# violations, and routes only if the first pass left any.
+# violations, and routes only if the first pass left any. It ends after 24
+# iterations: run 25c's second pass was clean after two, and run 25d's,
+# whose violations were against clock nets, still held them after eleven,
+# where the later iterations only repeated the same two.
 set released {}
 if {$pass == 1} {
     set violations [route_pass 1 $::env(ECO_ROUTE_ITERATIONS)]
@@ -108,7 +111,7 @@ if {$pass == 1} {
             lappend released $name
         }
         puts "eco1_route: [llength $released] held signal nets released: $released"
-        set violations [route_pass 2 64]
+        set violations [route_pass 2 24]
     }
 }
 puts "eco1_route: pass $pass left $violations violations"
