@@ -420,6 +420,26 @@ global_route -end_incremental -congestion_report_file $eco_dir/1_edit_congestion
 puts "eco1_edit: [lower_leaf_guides] leaf guide pieces moved from M6 and M7 to M4 and M5"
 
 # ------------------------------------------------------------------------------
+# Supply pins
+# ------------------------------------------------------------------------------
+# New cells and fillers join VDD and VSS by the block's own global connection
+# rules, which the grid stage stored. Without this the sign-off command's
+# grid check found the 378 supply pins of the 87 cells and 102 fillers of
+# run 26a on no net.
+global_connect
+set open_supply {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend open_supply [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+if {[llength $open_supply]} {
+    error "eco1_edit: [llength $open_supply] supply pins on no net: [lrange $open_supply 0 9]"
+}
+
+# ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 set stream [open $eco_dir/1_edit_cells.txt w]
