@@ -36,10 +36,14 @@ reason = "revision 1.2 adds the EVENT_EN logic on free sites of release 1.1's la
 # ------------------------------------------------------------------------------
 # The patch needs 87 cells: four enable flops, 33 gates of decode, write,
 # read data and error in the register file, eight enable-line drivers and
-# seven gates for each of the six kinds in the parser. It changes the
-# connections of 49 nets of release 1.1. The route may release a held signal
-# net where its first pass leaves a short against it, at most one for each
-# of the ten violations that the first pass of run 25c left.
+# seven gates for each of the six kinds in the parser. The edit stage lists
+# the 136 nets that it changes (1_edit_nets.txt): 49 nets of release 1.1
+# whose connections change and 87 new nets, all of which the route wires
+# anew. The route may release a held signal net where its first pass leaves
+# a short against it, at most one for each of the ten violations that the
+# first pass of run 25c left, so at most 146 nets are rerouted. (This goal
+# first read 59, from the 49 changed nets of release 1.1 alone; the
+# command's figure counts the new nets too.)
 [[goal]]
 figure = "cells_added"
 max    = 87
@@ -54,7 +58,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 59
+max    = 146
 
 # ------------------------------------------------------------------------------
 # Modes
