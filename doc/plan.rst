@@ -496,9 +496,14 @@ which is low exactly when the wait limit ends an access, because
 87 cells.
 
 The new flops enter a chain between two register-file flops, which are
-``clk`` flops past any lockup latch, so the longest chain grows from 340 to
-344 flops. A new cell takes filler sites only, one site clear of any other
-cell and, where a site within 4 um allows, under no M1 or M2 wire of
-another net. The route holds every unchanged net as a FIXED wire (section
-6.5 explains why an old wire must not be ripped up). The repair may only
-swap flavours, and every trunk net must keep its wire shape for shape.
+``clk`` flops past any lockup latch, so that chain grows from 339 to 343
+flops, the longest of the sixteen (the others keep 339 and 340). A new
+cell takes filler sites only, one site clear of any other cell and, where
+a site within 4 um allows, under no M1 or M2 wire of another net, and the
+new cells and fillers join VDD and VSS by the block's global connection
+rules. The route holds every unchanged net as a FIXED wire (section 6.5
+explains why an old wire must not be ripped up) and runs in two sessions:
+the second releases a held signal net that the first leaves a short
+against and routes it again. The repair may only swap flavours, in
+functional mode and for hold in scan shift mode, and every trunk net must
+keep its wire shape for shape.
