@@ -16,3 +16,20 @@ grodno_tc,setup_slack_ns,0.004887
 grodno_tc,synth_cells,32632
 grodno_tc,timed_endpoints,23498
 grodno_tc,wire_length_um,277857
+grodno_tc_eco1,bench_latency_cycles,11
+grodno_tc_eco1,bench_throughput_gbps,272.05
+grodno_tc_eco1,bench_workload_cycles,3463
+grodno_tc_eco1,cell_area_um2,6739.88
+grodno_tc_eco1,core_area_um2,19211.3
+grodno_tc_eco1,die_area_um2,19852.3
+grodno_tc_eco1,excepted_endpoints,338
+grodno_tc_eco1,exceptions,28
+grodno_tc_eco1,hold_slack_ns,0.010621
+grodno_tc_eco1,latency_spread_cycles,0
+grodno_tc_eco1,max_delays_ns,10.941
+grodno_tc_eco1,period_ns,0.941
+grodno_tc_eco1,power_mw,84.5674
+grodno_tc_eco1,setup_slack_ns,0.004667
+grodno_tc_eco1,synth_cells,32851
+grodno_tc_eco1,timed_endpoints,23514
+grodno_tc_eco1,wire_length_um,279058
