@@ -124,9 +124,9 @@ table.
 No.   Failing case                                Severity  Fix                                                 Covered by
 ====  ==========================================  ========  ==================================================  ==============================
 E1    An incremental ECO route of run 18's        serious   Cause: the pin's one access point lies 3 nm east    ECO runs 25b (the error again
-      database stopped in its third iteration               of the gcell line x = 84.930 um, across which its   at the same pin) and 25c (none),
-      on DRT-1231 (``u_regs.dropped[7]`` D                  shape and its old wire run. A router worker whose   and the [frozen] figures of
-      without an access point), where the new               box ends on that line and rips the net up finds     ``grodno_tc_eco1``
+      database stopped in its third iteration               of the gcell line x = 84.930 um, across which its   at the same pin), 25c and 26
+      on DRT-1231 (``u_regs.dropped[7]`` D                  shape and its old wire run. A router worker whose   (none), and the [frozen]
+      without an access point), where the new               box ends on that line and rips the net up finds     figures of ``grodno_tc_eco1``
       cells go. Routing every net again makes               the pin through the old wire, but no access point
       the layout new, and with clock wires left             in its box. Every net that the ECO does not change
       ROUTED changed 78 clock nets.                         is held as a FIXED wire, so no old wire is ripped

@@ -537,3 +537,16 @@ of section 2: ``final.gds``, ``grodno_tc.lef``, ``views/grodno_tc_slow.lib``
 and ``views/grodno_tc_fast.lib``, ``final.v``, ``final_slow.spef`` and
 ``final_fast.spef``, and the SDC files beside the models. The SDC files
 and the long-life set-up are those of release 1.1.
+
+Run 26 built these views by ``make -j2 -k signoff`` from a clean checkout
+(Grodno-TC runs, section 2). Its LEF is byte for byte release 1.1's, since
+outline, pins and obstructions are unchanged. Its Liberty models differ
+from release 1.1's by the extracted parasitics of the new wires and are
+checked against the flat block's timing by ``make abstract_check_eco1``,
+with the tolerances of section 4. The check passed at SS and FF on run 26's
+views. The worst figure is again the earliest output change of
+``out_data[151]``, 25.3 ps late at SS against 30 ps (release 1.1: 25.3 ps),
+and at FF the abstract's scan-out delay is 1.4 ps slower than the flat
+block's (``scan_out[12]``), on the safe side. The worst figure of every group
+lies within 0.05 ps of release 1.1's (run 24's views), though in some
+groups another pin is now the worst.
