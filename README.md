@@ -50,35 +50,58 @@ wire off their layers, worst clock pin 57.0 ps at SS).
 | Release | Commit | Run | Sign-off command | Clock report | Signed off |
 |---|---|---|---|---|---|
 | 1.0 | 23fbac8 | 13 | SIGNOFF PASS, 28 passed | fails at SS and FF | no |
-| 1.1 | bc12c87 | 22, and 24 from an empty build folder | SIGNOFF PASS, 28 passed | passes at SS and FF | yes |
+| 1.1 | bc12c87 | 22, and 24 and 26 from an empty build folder | SIGNOFF PASS, 28 passed | passes at SS and FF | yes |
+| 1.2 (revision) | 6084dd8 | 26 | SIGNOFF OPEN, 28 passed, `equiv` open on its tool row | passes at SS and FF | no |
 
-**Revision 1.2 (event-type enable) is in progress and not signed off.** It
-adds the EVENT_EN register at 0x010 (bits 3:0, reset 0xF) and the ID
-0x4754_0101 (Grodno-TC interface specification, section 5.5) as a
-functional ECO on release 1.1's final database. The RTL, model and
-testbench changes are one patch, `eco/event_enable.patch`, which `make`
-applies to a copy in `build/eco1/src`; `rtl/`, `tb/`, `models/` and the
-release's flow scripts are unchanged, so `make` still rebuilds release 1.1
-with the same stage keys. The ECO stages (`flow/eco1.mk`) add the cells by
-name on filler sites of release 1.1's layout, route the changed nets with
-every other wire held, allow only flavour swaps as repair, and write the
-views in `build/eco1/back`. Its configuration is
-`signoff/grodno_tc_eco1.toml`, with its own design file, a [frozen] table
-that starts at release 1.1's final database, and its own goals. The
-figures so far come from runs 25a to 25d on run 24's databases, made
-stage by stage by hand; no `make signoff` has built revision 1.2 yet.
+**Revision 1.2 (event-type enable) is built and checked, but not signed
+off:** the sign-off command leaves `equiv` open on its tool row (below),
+so its verdict on `grodno_tc_eco1` is SIGNOFF OPEN, and only SIGNOFF PASS
+is signed off. It adds the EVENT_EN register at 0x010 (bits 3:0, reset
+0xF) and the ID 0x4754_0101 (Grodno-TC interface specification, section
+5.5) as a functional ECO on release 1.1's final database. The RTL, model
+and testbench changes are one patch, `eco/event_enable.patch`, which
+`make` applies to a copy in `build/eco1/src`; `rtl/`, `tb/`, `models/` and
+the release's flow scripts are unchanged, so `make` still rebuilds release
+1.1 with the same stage keys. The ECO stages (`flow/eco1.mk`) add 87 cells
+by name on filler sites of release 1.1's layout and join them to the
+supplies, route the 136 changed nets in two sessions with every other wire
+held, allow only flavour swaps as repair (in functional mode, and for hold
+in scan shift mode), and write the views in `build/eco1/back`. Its
+configuration is `signoff/grodno_tc_eco1.toml`, with its own design file,
+a [frozen] table that starts at release 1.1's final database, and its own
+goals.
+
+Run 26 is `make -j2 -k signoff` in a clean checkout of commit 02b7e94 with
+an empty build folder. The checkout was brought to commit 0fd8767 during
+the release's route stage, to 2fb9fea during its ECO stage and to 6084dd8
+during the ECO's route stage; those commits change the ECO scripts, the
+ECO's goals, its row in `runs/signoff.csv` and documents, and no input of
+a release stage, and each ECO stage ran with the files that it has at
+6084dd8 (Grodno-TC runs, section 2, run 26). It rebuilt release 1.1 byte
+for byte as run 24 (databases, netlist, LEF, Liberty models), and every
+check of release 1.1 passed with run 24's figures. On revision 1.2 every
+check but `equiv` passed, the own checks included (`runs/run26_signoff.txt`).
+The make ended with exit 2, because `scripts/signoff_all.sh` counts the
+OPEN verdict as failed. The whole run took 5 h 23 min.
 
 | Revision 1.2 target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, coverage, mutants on the patched RTL | as release 1.1 | 12 runs pass (272.05 Gb/s, 11 cycles); 519 of 519 lines and 144 of 144 branches; 30 of 30 data and 18 of 20 control mutants (survivors 93 and 105, the release's pair, caught by the own gate-activity check on mutated copies) | sign-off function groups on commit aca9e2b's patch |
-| Four-state reset, gate activity on the patched RTL | pass | pass, pass | `scripts/reset_x.sh`, `scripts/gate_activity.sh` with the ECO's design file |
-| Cells added, removed, moved (goals) | at most 87, 0, 0 | 87, 0, 0, and every other cell, connection and clock sink of release 1.1 unchanged (frozen netlist and clock_tree items with the ECO's cells listed) | command's `frozen` check on run 25d's edit |
-| Nets rerouted (goal) | at most 59 | 49 on run 25a's edit; 57 after run 25c's route (eight held nets released) | `frozen` check, run 25c record |
-| Clock trunk nets changed | 0 | 0, one leaf net changed (run 25c) | route stage's comparison with release 1.1 |
-| Equivalence with the patched RTL's synthesis | every point proved | 32 of 5,439 next states (`u_crc_check.s3_data_term`) undecided at the command's largest effort, every other point proved | run 25a, `equiv` |
-| Routing | clean | clean after two passes on run 25c (the 75-cell edit); run 25d's 87-cell edit kept two shorts against clock leaf nets through its second pass (stopped); run 25e, whose cells avoid clock wires, left one short against a held signal net after its first pass, which the second pass releases; that pass was not run | runs 25c to 25e |
-| Slew at SS | 75 ps | 53 misses up to 96 ps on run 25c; none on run 25d's global-route estimate | runs 25c and 25d |
-| Setup and hold | 0 ps or more | +4.7 ps at SS and +10.6 ps at FF on run 25c before repair | run 25c |
+| Bench, coverage, mutants on the patched RTL | as release 1.1 | 12 runs pass (272.05 Gb/s, 11 cycles); 519 of 519 lines and 144 of 144 branches; 30 of 30 data and 18 of 20 control mutants (survivors 93 and 105, the release's pair, caught by the own gate-activity check on mutated copies) | run 26, sign-off |
+| Four-state reset, gate activity on the patched RTL | pass | pass, pass | run 26, `scripts/reset_x.sh`, `scripts/gate_activity.sh` with the ECO's design file |
+| Cells added, removed, moved (goals) | at most 87, 0, 0 | 87, 0, 0 (none resized), and every other cell, connection and clock sink of release 1.1 unchanged (frozen netlist and clock_tree items with the ECO's cells listed); ports, outline, pins, pin order and placement kept | run 26, `frozen` and `goals` |
+| Nets rerouted (goal) | at most 146 (the edit's 136 changed nets and ten releases) | 137: the 136 nets that the edit changed (49 of release 1.1 and 87 new) and one held net released by the second route pass | run 26, `frozen` and `goals` |
+| Clock trunk nets changed | 0 | 0; one leaf net changed (`clknet_3_0__leaf_u_regs.gclk`, which takes the four new flops) | run 26, route stage's comparison with release 1.1 |
+| Equivalence with the patched RTL's synthesis | every point proved | 32 of 5,439 next states (`u_crc_check.s3_data_term`) undecided at the command's largest effort, every other point proved (tool row) | run 26, `equiv` |
+| Routing, DRC, LVS | clean | clean (one short after the first route pass, none after the second) | run 26, sign-off |
+| Setup, every mode, SS/TT/FF | 0 ps or more | +4.7 ps, func at SS, at `u_counters.update_written` (+4.9 ps on release 1.1, same path) | run 26, sign-off and `runs/run26_eco1_worst_paths.txt` |
+| Hold, every mode and corner | 0 ps or more | +10.6 ps at FF (the release's scan-chain input; shift mode the same) | run 26, sign-off |
+| Max transition, clock and data | 50 ps clock, 75 ps data | clock 38.4 ps at SS and 30.8 ps at FF, data 71.4 ps at SS, as release 1.1; no clock wire off its layers; register clock arrival spread 139.2 ps at SS | run 26, clock report at SS and FF |
+| Scan chains | 16, within 5% | 16 of 339 to 343 flops (the four new flops in a register-file chain), spread 1.2%; all shift on the routed netlist | run 26, target check and scan flush |
+| Static IR drop per rail | 2% | 1.78% on VDD, as release 1.1 | run 26, sign-off |
+| Liberty abstract against flat timing | as release 1.1 | see the integration notes, section 12 | run 26's views, `make abstract_check_eco1` |
+| Power on the workload | reported | 84.6 mW (84.5 mW on release 1.1) | run 26, sign-off |
+
+![Revision 1.2 layout: run 26's ECO database, the 87 ECO cells in red](runs/run26_eco1_layout.png)
 
 The table below gives each target of release 1.1 with its figure and the
 run that made it: runs 22 and 24 for release 1.1, with run 19 (the tree before the trunk
@@ -144,7 +167,7 @@ is also stated in the Grodno-TC implementation plan, section 1.
 |---|---|
 | `clock_transition` (tool) | Tried again on run 24 with the command's version 1.6d, as on run 22: `clocks` judged the 5,432 register clock pins at TT only (worst 24.8 ps), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and passes on runs 22 and 24 (38.4 ps at SS, 30.8 ps at FF) |
 | ECO repair round and the clock wires | Runs 19, 22 and 24 needed none. Written as FIXED while the round's router runs, the clock wires were left as they were in trial 19g; no sign-off run has taken this round yet |
-| Revision 1.2 | Not signed off. Open: the second route pass, repair, views and sign-off of the edit of commit 1c2356b (run 25e stopped after its first pass with one releasable short); one `make signoff` from a clean checkout that builds release 1.1 and revision 1.2; the 32 undecided `equiv` points (row `grodno_tc_eco1:equiv:registers` in `signoff/pending`; the command's frozen netlist item, which finds every other cell and connection of release 1.1 unchanged on run 25d's edit, stands in, as those bits are release 1.1's proved gates); the flavour-swap procedure of the release's ECO stage (`flow/scripts/vt_swap.tcl`) stops on a slew miss whose driver is a flop, since it looks the driver up by its timing name (run 25c), so the ECO must reach its repair stage without slew misses |
+| Revision 1.2 | Not signed off: run 26's sign-off of `grodno_tc_eco1` is SIGNOFF OPEN on one item, the 32 undecided `equiv` points (row `grodno_tc_eco1:equiv:registers` in `signoff/pending`, tried again with version 1.6d on runs 26a, 26b and 26). The command's frozen netlist item, which finds every other cell and connection of release 1.1 unchanged on run 26, stands in, as those bits are release 1.1's gates, which release 1.1's `equiv` proved. The flavour-swap procedure of the release's ECO stage (`flow/scripts/vt_swap.tcl`) stops on a slew miss whose driver is a flop, since it looks the driver up by its timing name (run 25c); run 26's ECO reached its repair with no slew miss, so it did not run |
 | Duplicated code | `flow/scripts/trunks.tcl` and `flow/scripts/trunk_repair.tcl` each read the nets named in a detailed-route marker report with the same few lines; the ECO's `eco1_route.tcl` repeats the wire walk of `clock_wire_shapes` for release 1.1's database, and `eco1_repair.tcl` the flavour-swap sequence of the release's `eco.tcl`. All are left so, since moving them into shared files would change the inputs of release 1.1's stages |
 
 Known weaknesses: setup margins are small (+4.9 ps on run 22 at
