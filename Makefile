@@ -10,7 +10,6 @@ all: views
 
 include flow/front.mk
 include flow/back.mk
-include flow/eco1.mk
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -40,21 +39,10 @@ scan_flush: final
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-# Release 1.1 and revision 1.2 from a clean checkout to GDS, then the command
-# and the own checks on each, every check run to its end. Logs are in
-# build/signoff and build/signoff_eco1. With make -j2 -k the release's checks
-# run while the ECO stages build revision 1.2, and a failed check of one
-# configuration does not stop the other's.
-.PHONY: signoff_release signoff_eco1
-signoff: signoff_release signoff_eco1
-
-signoff_release: views
+# From a clean checkout to GDS, then the command and the own checks, every
+# check run to its end. Logs are in build/signoff.
+signoff: views
 	BACK_DIR=$(BACK_DIR) BACK_THREADS=$(BACK_THREADS) THREADS=$(THREADS) scripts/signoff_all.sh
-
-signoff_eco1: eco1_views eco1_synth
-	BACK_DIR=$(ECO1_BACK) BACK_THREADS=$(BACK_THREADS) THREADS=$(THREADS) SIGNOFF_CONFIG=signoff/grodno_tc_eco1.toml \
-	    TARGETS_ODB=$(ECO1_BACK)/final.odb TARGETS_START=$(FRONT_DIR)/3_scan.odb \
-	    scripts/signoff_all.sh -o build/signoff_eco1
 
 # Liberty abstract against the flat block's timing at SS and FF
 .PHONY: abstract_check
@@ -62,27 +50,14 @@ abstract_check: views
 	ABSTRACT_DIR=$(BACK_DIR) ABSTRACT_VIEWS=$(BACK_VIEWS) BACK_THREADS=$(BACK_THREADS) \
 	    scripts/abstract_check.sh
 
-.PHONY: abstract_check_eco1
-abstract_check_eco1: eco1_views
-	ABSTRACT_DIR=$(ECO1_BACK) ABSTRACT_VIEWS=$(ECO1_BACK)/views BACK_THREADS=$(BACK_THREADS) \
-	    scripts/abstract_check.sh
-
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
-.PHONY: layout_png layout_png_eco1
+.PHONY: layout_png
 
 # Draws the final database as it is and starts no stage of the flow
 layout_png:
 	LAYOUT_DB=$(BACK_DIR)/final.odb LAYOUT_TABLE=$(BACK_DIR)/grodno_tc_layout.tsv \
 	    openroad -exit -no_init -threads 1 -python scripts/layout_png.py
 	LAYOUT_TABLE=$(BACK_DIR)/grodno_tc_layout.tsv LAYOUT_PNG=$(BACK_DIR)/grodno_tc_layout.png \
-	    klayout -zz -r scripts/layout_png.py
-
-# Revision 1.2's final database with the ECO's cells marked
-layout_png_eco1:
-	LAYOUT_DB=$(ECO1_BACK)/final.odb LAYOUT_TABLE=$(ECO1_BACK)/grodno_tc_layout.tsv \
-	    LAYOUT_MARK=$(ECO1_BACK)/1_edit_cells.txt \
-	    openroad -exit -no_init -threads 1 -python scripts/layout_png.py
-	LAYOUT_TABLE=$(ECO1_BACK)/grodno_tc_layout.tsv LAYOUT_PNG=$(ECO1_BACK)/grodno_tc_layout.png \
 	    klayout -zz -r scripts/layout_png.py

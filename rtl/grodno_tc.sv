@@ -55,6 +55,7 @@ module grodno_tc
   logic [31:0]            acc_rdata;
   logic                   acc_err;
   logic                   corr_en;
+  logic [3:0]             event_en;
   logic [31:0]            latency_ns;
   logic                   drop_event;
   logic                   mp_req;
@@ -209,6 +210,7 @@ module grodno_tc
     .acc_rdata   (acc_rdata),
     .acc_err     (acc_err),
     .corr_en     (corr_en),
+    .event_en    (event_en),
     .latency_ns  (latency_ns),
     .drop_event  (drop_event),
     .mp_req      (mp_req),
@@ -353,6 +355,7 @@ module grodno_tc
     .s4_index         (s4_index),
     .s4_second        (s4_second),
     .s4_window_front  (s4_window_front),
+    .event_en         (event_en),
     .s5_frame_enable  (s5_frame_enable),
     .s4_valid         (s4_valid),
     .s4_channel       (s4_channel),
@@ -424,6 +427,7 @@ module grodno_tc
     .s5_predicted_end (s5_predicted_end),
     .s5_data_length   (s5_data_length),
     .s6_residence     (s6_residence),
+    .s7_residence     (s7_residence),
     .s6_valid         (s6_valid),
     .s6_channel       (s6_channel),
     .s6_sop           (s6_sop),

@@ -31,6 +31,7 @@ module gtc_apb (
   logic        request_pclk;
   logic        start;
   logic        accept;
+  logic        pair_clear;
   logic        core_ready_pclk;
   logic        ack_pclk;
   logic        apb_ready;
@@ -66,8 +67,10 @@ module gtc_apb (
     .q     (core_ready_pclk)
   );
 
+  // apb_ready rises only with both flags of the handshake seen at zero, so
+  // that a request flag cleared by a reset reaches the core side before it.
   always_ff @(posedge pclk) begin
-    apb_ready <= prst_n & core_ready_pclk;
+    apb_ready <= prst_n & core_ready_pclk & (apb_ready | pair_clear);
   end
 
   gtc_sync u_apb_ready_sync (
@@ -99,10 +102,13 @@ module gtc_apb (
   // ---------------------------------------------------------------------------
 
   // Any selected cycle outside a transfer starts one, so a setup phase lost in
-  // the APB reset does no harm.
+  // the APB reset does no harm. A transfer is taken only out of the APB reset,
+  // with the core ready and the bridge open or opening at this edge; until
+  // then a transfer with the core ready waits.
   assign start       = apb_psel & ~waiting & ~(apb_penable & apb_pready);
-  assign accept      = start & core_ready_pclk;
-  assign pclk_enable = apb_psel | waiting | ~prst_n | ~core_ready_pclk;
+  assign pair_clear  = ~request_flag & ~ack_pclk;
+  assign accept      = start & prst_n & core_ready_pclk & (apb_ready | pair_clear);
+  assign pclk_enable = apb_psel | waiting | ~prst_n | ~core_ready_pclk | ~apb_ready;
 
   gtc_clock_gate u_pclk_gate (
     .clk     (pclk),
@@ -118,9 +124,10 @@ module gtc_apb (
     .gclk    (request_pclk)
   );
 
+  // No reset, so that the pclk side reads the true acknowledge in its reset
   gtc_sync u_ack_sync (
     .clk   (pclk),
-    .rst_n (prst_n),
+    .rst_n (1'b1),
     .d     (ack_flag),
     .q     (ack_pclk)
   );
@@ -132,11 +139,23 @@ module gtc_apb (
     request_wdata <= apb_pwdata;
   end
 
+  // The request flag toggles with each transfer taken. Once the bridge is
+  // closed (apb_ready low since the edge before), it is cleared only with
+  // the acknowledge seen at zero: the core side has then seen apb_ready low,
+  // stopped issuing and cleared ack_flag, so neither reset clears one flag
+  // of the pair while the other side can still act on the difference.
+  always_ff @(posedge pclk_gated) begin
+    if (accept) begin
+      request_flag <= ~request_flag;
+    end else if (!apb_ready && !ack_pclk) begin
+      request_flag <= 1'b0;
+    end
+  end
+
   // A waiting transfer gives the acknowledge one more cycle once the core is
   // seen in reset, because the two synchronizers may resolve a cycle apart.
   always_ff @(posedge pclk_gated) begin
     if (!prst_n) begin
-      request_flag <= 1'b0;
       waiting      <= 1'b0;
       apb_pready   <= 1'b0;
       apb_pslverr  <= 1'b0;
@@ -145,10 +164,6 @@ module gtc_apb (
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
-
-      if (!core_ready_pclk && !apb_ready) begin
-        request_flag <= 1'b0;
-      end
 
       if (waiting) begin
         if (ack_pclk == request_flag) begin
@@ -165,9 +180,8 @@ module gtc_apb (
         if (!core_ready_pclk) begin
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
-        end else begin
-          request_flag <= ~request_flag;
-          waiting      <= 1'b1;
+        end else if (accept) begin
+          waiting     <= 1'b1;
         end
       end
     end
@@ -185,7 +199,9 @@ module gtc_apb (
     .q     (request_clk)
   );
 
-  assign issue = bridge_ready & ~busy & (request_clk ^ ack_flag);
+  // No access is issued, nor its fields taken, while the core is in reset or
+  // from the first cycle of a core reset until the bridge reopens.
+  assign issue = crst_n & core_ready & bridge_ready & ~busy & (request_clk ^ ack_flag);
 
   always_ff @(posedge clk) begin
     if (!crst_n) begin

@@ -17,6 +17,7 @@ module gtc_parser
   input  logic [INDEX_BITS-1:0]  s4_index,
   input  logic                   s4_second,
   input  logic [255:0]           s4_window_front,
+  input  logic [3:0]             event_en,
   input  logic                   s5_frame_enable,
   output logic                   s4_valid,
   output logic [6:0]             s4_channel,
@@ -43,6 +44,7 @@ module gtc_parser
   logic [255:0]           s4_data;
   logic [511:0]           window;
   logic [KINDS-1:0]       kind;
+  logic [KINDS-1:0]       kind_enable;
   logic [NS_BITS-1:0]     correction [KINDS];
   logic [15:0]            length_field [KINDS];
   logic [NS_BITS-1:0]     selected_correction;
@@ -71,6 +73,12 @@ module gtc_parser
 
   function automatic logic is_tag(input logic [511:0] bytes, input int offset);
     return (pair(bytes, offset) == 16'h8100) || (pair(bytes, offset) == 16'h88A8);
+  endfunction
+
+  function automatic logic [1:0] message_type(input logic [511:0] bytes, input int offset);
+    logic [7:0] value;
+    value = octet(bytes, offset);
+    return value[1:0];
   endfunction
 
   function automatic logic is_event(input logic [511:0] bytes, input int offset);
@@ -131,6 +139,10 @@ module gtc_parser
                                  && (pair(window, 36 + 4 * t) == 16'd319 || pair(window, 36 + 4 * t) == 16'd320)
                                  && is_event(window, IP_PTP);
 
+    // EVENT_EN is read here, with the rewrite word, rather than at the SOP
+    assign kind_enable[KIND_L2_0 + t]   = event_en[message_type(window, L2_PTP)];
+    assign kind_enable[KIND_IPV4_0 + t] = event_en[message_type(window, IP_PTP)];
+
     assign correction[KIND_L2_0 + t]   = {pair(window, L2_PTP + 8), pair(window, L2_PTP + 10), pair(window, L2_PTP + 12)};
     assign correction[KIND_IPV4_0 + t] = {pair(window, IP_PTP + 8), pair(window, IP_PTP + 10), pair(window, IP_PTP + 12)};
     assign length_field[KIND_L2_0 + t]   = pair(window, L2_PTP + 2);
@@ -157,7 +169,7 @@ module gtc_parser
     s5_error        <= s4_error;
     s5_data         <= s4_data;
     s5_index        <= s4_index;
-    s5_kind         <= kind;
+    s5_kind         <= kind & kind_enable;
     s5_correction   <= selected_correction;
     s5_length_field <= selected_length;
   end

@@ -14,6 +14,7 @@ module gtc_regs (
   output logic [31:0] acc_rdata,
   output logic        acc_err,
   output logic        corr_en,
+  output logic [3:0]  event_en,
   output logic [31:0] latency_ns,
   input  logic        drop_event,
   output logic        mp_req,
@@ -29,7 +30,7 @@ module gtc_regs (
   input  logic [31:0] cnt_rdata
 );
 
-  localparam logic [31:0] ID_VALUE   = 32'h4754_0100;
+  localparam logic [31:0] ID_VALUE   = 32'h4754_0101;
   localparam logic [7:0]  WAIT_LIMIT = 8'd255;
 
   logic        gclk;
@@ -39,6 +40,7 @@ module gtc_regs (
   logic        hit_control;
   logic        hit_latency;
   logic        hit_dropped;
+  logic        hit_event;
   logic        hit_mapper;
   logic        hit_counter;
   logic        access_error;
@@ -73,10 +75,11 @@ module gtc_regs (
   assign hit_control = acc_addr == 12'h004;
   assign hit_latency = acc_addr == 12'h008;
   assign hit_dropped = acc_addr == 12'h00C;
+  assign hit_event   = acc_addr == 12'h010;
   assign hit_mapper  = acc_addr[11:9] == 3'b010 && acc_addr[1:0] == 2'b00;
   assign hit_counter = acc_addr[11] && acc_addr[1:0] == 2'b00;
 
-  assign access_error = !(hit_id || hit_control || hit_latency || hit_dropped || hit_mapper || hit_counter)
+  assign access_error = !(hit_id || hit_control || hit_latency || hit_dropped || hit_event || hit_mapper || hit_counter)
                         || (acc_write && (hit_id || hit_dropped || hit_counter));
 
   assign start_wait = hit_mapper || (hit_counter && !acc_write);
@@ -95,6 +98,9 @@ module gtc_regs (
       end
       if (hit_dropped) begin
         local_rdata = dropped;
+      end
+      if (hit_event) begin
+        local_rdata = {28'd0, event_en};
       end
     end
   end
@@ -133,6 +139,7 @@ module gtc_regs (
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       corr_en    <= 1'b0;
+      event_en   <= 4'hF;
       latency_ns <= '0;
       dropped    <= '0;
       waiting    <= 1'b0;
@@ -160,6 +167,9 @@ module gtc_regs (
         end
         if (acc_write && hit_latency) begin
           latency_ns <= acc_wdata;
+        end
+        if (acc_write && hit_event) begin
+          event_en <= acc_wdata[3:0];
         end
       end
 

@@ -21,6 +21,7 @@ module gtc_rewrite
   input  logic [LENGTH_BITS-1:0] s5_predicted_end,
   input  logic [LENGTH_BITS-1:0] s5_data_length,
   input  logic [NS_BITS-1:0]     s6_residence,
+  input  logic [NS_BITS-1:0]     s7_residence,
   output logic                   s6_valid,
   output logic [6:0]             s6_channel,
   output logic                   s6_sop,
@@ -75,6 +76,22 @@ module gtc_rewrite
     return 8 + 4 * (kind - KIND_IPV4_0);
   endfunction
 
+  // CRC term of bytes 30 and 31 of the word before, at the end of this word:
+  // bit j of the input is bit j of the top 16 nanosecond bits
+  function automatic crc_matrix_t previous_top_matrix();
+    crc_matrix_t rows;
+    logic [31:0] column;
+    rows = '0;
+    for (int j = 0; j < 16; j++) begin
+      column = crc_advance(32'h1 << (j % 8), (j < 8 ? 1 : 2) + WORD_BYTES);
+      for (int o = 0; o < 32; o++)
+        rows[32 * o + j] = column[o];
+    end
+    return rows;
+  endfunction
+
+  localparam crc_matrix_t PREVIOUS_TOP = previous_top_matrix();
+
   logic                   gclk;
   logic                   s6_eop;
   logic [4:0]             s6_empty;
@@ -87,6 +104,20 @@ module gtc_rewrite
   logic [LENGTH_BITS-1:0] s6_predicted_end;
   logic [LENGTH_BITS-1:0] s6_data_length;
   logic [NS_BITS-1:0]     new_correction;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NS_BITS-1:0]     ahead_correction;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                   same_s6;
+  logic                   same_s5;
+  logic                   top_from_s6;
+  logic                   top_from_s5;
+  logic                   top_written;
+  logic [15:0]            top_value;
+  logic [255:0]           top_mask;
+  logic                   s6_top_mark;
+  logic                   row_top_written;
+  logic [15:0]            s7_top_delta;
+  logic [31:0]            term_top;
   logic [255:0]           s7_data;
   logic [KINDS-1:0]       s7_kind;
   logic [NS_BITS-1:0]     s7_new_correction;
@@ -144,10 +175,34 @@ module gtc_rewrite
   assign new_correction = prefix_sum(s6_correction, s6_residence);
 
   // ===========================================================================
+  // Top nanosecond bytes of two-tag L2
+  // ===========================================================================
+  // With two tags in L2, bytes 30 and 31 of the correction leave in word 0 and
+  // the low 32 bits come in word 1. While word 0 is in S7, the channel's next
+  // word is looked for in S6 and then in S5; if it is the frame's rewrite
+  // word, word 0 takes the new top bytes from that word's correction and the
+  // residence. The rewrite word then adds their change to its delta term. A
+  // rewrite word two or more cycles further behind finds the top bytes gone,
+  // and a change in them is flagged for a stomp.
+  assign same_s6     = s6_valid & (s6_channel == s7_channel);
+  assign same_s5     = s5_valid & (s5_channel == s7_channel);
+  assign top_from_s6 = s7_valid & s7_sop & same_s6 & s6_change & s6_kind[KIND_L2_2];
+  assign top_from_s5 = s7_valid & s7_sop & ~same_s6 & same_s5 & s5_change & s5_kind[KIND_L2_2];
+  assign top_written = top_from_s6 | top_from_s5;
+
+  assign ahead_correction = prefix_sum(s5_correction, s7_residence);
+  assign top_value        = top_from_s6 ? new_correction[47:32] : ahead_correction[47:32];
+
+  // Marks the rewrite word that word 0 found in S5 once it reaches S6
+  always_ff @(posedge gclk) begin
+    s6_top_mark <= top_from_s5;
+  end
+
+  assign row_top_written = top_from_s6 | s6_top_mark;
+
+  // ===========================================================================
   // S7 registers and insertion
   // ===========================================================================
-  // With two tags in L2 the top two nanosecond bytes have already left, so a
-  // carry into them is flagged for a stomp.
   always_ff @(posedge gclk) begin
     s7_channel        <= s6_channel;
     s7_sop            <= s6_sop;
@@ -162,7 +217,8 @@ module gtc_rewrite
     s7_data_length    <= s6_data_length;
     s7_new_correction <= new_correction;
     s7_changed_bits   <= new_correction ^ s6_correction;
-    s7_top_moved      <= s6_kind[KIND_L2_2] & (new_correction[47:32] != s6_correction[47:32]);
+    s7_top_moved      <= s6_kind[KIND_L2_2] & ~row_top_written & (new_correction[47:32] != s6_correction[47:32]);
+    s7_top_delta      <= {16{s6_kind[KIND_L2_2] & row_top_written}} & (new_correction[47:32] ^ s6_correction[47:32]);
   end
 
   for (genvar k = 0; k < KINDS; k++) begin : g_kind
@@ -185,7 +241,8 @@ module gtc_rewrite
   end
 
   assign delta       = insert_mask & (insert_value ^ s7_data);
-  assign s7_out_data = s7_data ^ delta;
+  assign top_mask    = {256{top_written}} & lane_mask(30, 2);
+  assign s7_out_data = (s7_data ^ delta) & ~top_mask | top_mask & place({32'h0, top_value}, 30, 2);
 
   // ===========================================================================
   // S7 delta term, advanced by the two low bits of q = Np mod 32
@@ -201,8 +258,9 @@ module gtc_rewrite
   assign term_at_22    = crc_apply_word(WORD_MATRIX, place(s7_changed_bits, 22, 6));
   assign term_at_26    = crc_apply_word(WORD_MATRIX, place(s7_changed_bits, 26, 6));
   assign term_checksum = crc_apply_word(WORD_MATRIX, s7_data & checksum_lanes);
+  assign term_top      = crc_apply(PREVIOUS_TOP, {16'h0, s7_top_delta});
 
-  assign nanosecond_term = ({32{s7_kind[KIND_L2_2]}} & term_at_0)
+  assign nanosecond_term = ({32{s7_kind[KIND_L2_2]}} & (term_at_0 ^ term_top))
                          | ({32{s7_kind[KIND_IPV4_0]}} & term_at_18)
                          | ({32{s7_kind[KIND_L2_0] | s7_kind[KIND_IPV4_1]}} & term_at_22)
                          | ({32{s7_kind[KIND_L2_1] | s7_kind[KIND_IPV4_2]}} & term_at_26);

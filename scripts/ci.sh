@@ -30,11 +30,6 @@ groups=$(cat .ci/function_groups)
 signoff run signoff/grodno_tc.toml --only "$groups" --out "$out/function" >"$out/function.log" 2>&1 &
 function_pid=$!
 
-# Revision 1.2 on its patched copy
-{ make eco1_src && signoff run signoff/grodno_tc_eco1.toml --only "$groups" --out "$out/function_eco1"; } \
-    >"$out/function_eco1.log" 2>&1 &
-function_eco1_pid=$!
-
 # Flow through global placement
 step flow make global_place FRONT_THREADS="$threads"
 step early signoff run signoff/grodno_tc.toml --early "$(make -s placed-odb)" --out "$out/early"
@@ -50,15 +45,6 @@ else
     echo "ci: function ($groups) FAILED"
 fi
 tail -n 40 "$out/function.log"
-
-if wait $function_eco1_pid; then
-    passed=$((passed + 1))
-    echo "ci: revision 1.2 function ($groups) passed"
-else
-    failed=$((failed + 1))
-    echo "ci: revision 1.2 function ($groups) FAILED"
-fi
-tail -n 40 "$out/function_eco1.log"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -138,7 +138,7 @@ model = ["models/fakeram7_128x64.v"]
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb.request_flag", "u_apb.ack_flag"]
-reason = "request and acknowledge toggles of the APB handshake"
+reason = "request and acknowledge toggles of the APB handshake; after a reset of either side the request flag is cleared only once the acknowledge is seen cleared, and apb_ready rises only with both seen at zero"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -149,7 +149,7 @@ reason = "reset state of each domain, so that a reset of one side ends the trans
 scheme = "qualified"
 from   = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata"]
 to     = ["u_apb.acc_write", "u_apb.acc_addr", "u_apb.acc_wdata"]
-reason = "request fields held from the request toggle to the acknowledge, captured through a gate that the synchronized toggle opens"
+reason = "request fields loaded only when a transfer is taken out of the APB reset, at its request toggle, and held until the acknowledge or, after a reset of either side, until both flags are seen at zero; captured through a gate that the synchronized toggle opens only out of the core reset with the bridge open"
 
 [[crossing]]
 scheme = "qualified"

@@ -11,7 +11,7 @@ package gtc_model_pkg;
   localparam int          WORD_BYTES     = 32;
   localparam int          LATENCY_CYCLES = 11;
   localparam int          MINIMUM_DATA   = 60;
-  localparam logic [31:0] ID_VALUE       = 32'h4754_0100;
+  localparam logic [31:0] ID_VALUE       = 32'h4754_0101;
   localparam logic [31:0] CRC_POLYNOMIAL = 32'hEDB8_8320;
 
   typedef logic [7:0] octet_t;
@@ -34,6 +34,7 @@ package gtc_model_pkg;
     REG_CONTROL,
     REG_LATENCY,
     REG_DROPPED,
+    REG_EVENT_EN,
     REG_MAPPER,
     REG_FRAMES,
     REG_CORRECTED,
@@ -222,6 +223,8 @@ package gtc_model_pkg;
       return REG_LATENCY;
     if (address == 12'h00C)
       return REG_DROPPED;
+    if (address == 12'h010)
+      return REG_EVENT_EN;
     if (address >= 12'h400 && address < 12'h600)
       return REG_MAPPER;
     if (address >= 12'h800) begin
@@ -242,7 +245,8 @@ package gtc_model_pkg;
   endfunction
 
   function automatic bit is_writable(register_t kind);
-    return kind == REG_CONTROL || kind == REG_LATENCY || kind == REG_MAPPER;
+    return kind == REG_CONTROL || kind == REG_LATENCY || kind == REG_EVENT_EN ||
+           kind == REG_MAPPER;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -322,6 +326,8 @@ package gtc_model_pkg;
   // ---------------------------------------------------------------------------
   class tc_model;
     bit           corr_en;
+    logic [3:0]   event_en;
+    logic [3:0]   event_en_open;
     logic [31:0]  latency_ns;
     logic [31:0]  dropped;
     logic [31:0]  mapper       [CHANNELS];
@@ -332,6 +338,8 @@ package gtc_model_pkg;
     int           rows_seen    [8];
     int           changed_seen;
     int           early_seen;
+    int           changed_types  [4];
+    int           disabled_types [4];
     string        faults       [$];
 
     function new();
@@ -344,16 +352,22 @@ package gtc_model_pkg;
         rows_seen[row] = 0;
       changed_seen = 0;
       early_seen   = 0;
+      for (int message_type = 0; message_type < 4; message_type++) begin
+        changed_types[message_type]  = 0;
+        disabled_types[message_type] = 0;
+      end
       core_reset();
     endfunction
 
     // Registers and counters return to reset, mapper constants are kept
     function void core_reset();
       count_point_t origin;
-      corr_en    = 0;
-      latency_ns = '0;
-      dropped    = '0;
-      origin     = '{ingress_cycle: -1, frames: '0, corrected: '0, stomped: '0};
+      corr_en       = 0;
+      event_en      = 4'hF;
+      event_en_open = '0;
+      latency_ns    = '0;
+      dropped       = '0;
+      origin        = '{ingress_cycle: -1, frames: '0, corrected: '0, stomped: '0};
       for (int channel = 0; channel < CHANNELS; channel++) begin
         state[channel].clear();
         history_at_reset[channel] = history[channel];
@@ -367,6 +381,10 @@ package gtc_model_pkg;
       case (register_of(address))
         REG_CONTROL: corr_en = value[0];
         REG_LATENCY: latency_ns = value;
+        REG_EVENT_EN: begin
+          event_en      = value[3:0];
+          event_en_open = '0;
+        end
         REG_MAPPER: begin
           mapper[channel_of_address(address)]       = value;
           mapper_known[channel_of_address(address)] = 1;
@@ -382,6 +400,10 @@ package gtc_model_pkg;
         REG_ID:      return ID_VALUE;
         REG_CONTROL: return {31'h0, corr_en};
         REG_LATENCY: return latency_ns;
+        REG_EVENT_EN: begin
+          exact = event_en_open == '0;
+          return {28'h0, event_en};
+        end
         REG_DROPPED: return dropped;
         REG_MAPPER: begin
           exact = mapper_known[channel_of_address(address)];
@@ -457,17 +479,34 @@ package gtc_model_pkg;
       if (frame.kind != KIND_OTHER && frame.word_index == frame.rewrite_word && !word.eop) begin
         octets_t head;
         int      ptp;
+        int      message_type;
+        bit      eligible;
         head = frame.in_bytes;
         foreach (in_lanes[lane])
           head.push_back(in_lanes[lane]);
         ptp = ptp_offset_of(frame.kind, frame.tags);
         frame.predicted = predicted_length_of(head, frame.kind, frame.tags);
-        if (is_candidate(head, frame.kind, frame.tags) && frame.enable &&
-            frame.predicted >= WORD_BYTES * (frame.rewrite_word + 1)) begin
+        eligible = is_candidate(head, frame.kind, frame.tags) && frame.enable &&
+                   frame.predicted >= WORD_BYTES * (frame.rewrite_word + 1);
+
+        // Event-type enable, as held when the rewrite word is presented
+        if (eligible) begin
+          message_type = int'(head[ptp][3:0]);
+          if (event_en_open[message_type])
+            faults.push_back($sformatf("channel %0d rewrite word of messageType %0d presented while a write of its EVENT_EN bit was in progress",
+                                       word.channel, message_type));
+          if (!event_en[message_type]) begin
+            disabled_types[message_type]++;
+            eligible = 0;
+          end
+        end
+
+        if (eligible) begin
           int base;
           base          = WORD_BYTES * frame.word_index;
           frame.changed = 1;
           changed_seen++;
+          changed_types[message_type]++;
           if (!frame.residence_known)
             faults.push_back($sformatf("channel %0d changed a frame before its mapper constant was written",
                                        word.channel));
