@@ -33,10 +33,10 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=frames,event_types", "+test=special,event_writes",
+    "plusargs": ["+test=workload", "+test=frames,event_types", "+test=special,event_writes,top_bytes",
                  "+test=back2back", "+test=flood", "+test=waits", "+test=core_reset",
-                 "+test=apb_reset", "+test=registers", "+test=counters",
-                 "+test=frames,event_types +seed=2", "+test=special,event_writes +seed=2"]
+                 "+test=apb_reset,apb_pulses", "+test=registers", "+test=counters",
+                 "+test=frames,event_types +seed=2", "+test=special,event_writes,top_bytes +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/gtc_model_pkg.sv",

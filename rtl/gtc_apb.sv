@@ -32,6 +32,7 @@ module gtc_apb (
   logic        start;
   logic        accept;
   logic        pair_clear;
+  logic        held;
   logic        core_ready_pclk;
   logic        ack_pclk;
   logic        apb_ready;
@@ -107,8 +108,8 @@ module gtc_apb (
   // then a transfer with the core ready waits.
   assign start       = apb_psel & ~waiting & ~(apb_penable & apb_pready);
   assign pair_clear  = ~request_flag & ~ack_pclk;
-  assign accept      = start & prst_n & core_ready_pclk & (apb_ready | pair_clear);
-  assign pclk_enable = apb_psel | waiting | ~prst_n | ~core_ready_pclk | ~apb_ready;
+  assign accept      = start & prst_n & ~held & core_ready_pclk & (apb_ready | pair_clear);
+  assign pclk_enable = apb_psel | waiting | ~prst_n | ~core_ready_pclk | ~apb_ready | held;
 
   gtc_clock_gate u_pclk_gate (
     .clk     (pclk),
@@ -152,6 +153,19 @@ module gtc_apb (
     end
   end
 
+  // A transfer that was waiting when the APB reset took effect may already
+  // have been performed. If the master keeps it selected through the reset,
+  // it ends with an error after the release instead of being taken again.
+  always_ff @(posedge pclk_gated) begin
+    if (!apb_psel) begin
+      held <= 1'b0;
+    end else if (!prst_n && waiting) begin
+      held <= 1'b1;
+    end else if (prst_n && start) begin
+      held <= 1'b0;
+    end
+  end
+
   // A waiting transfer gives the acknowledge one more cycle once the core is
   // seen in reset, because the two synchronizers may resolve a cycle apart.
   always_ff @(posedge pclk_gated) begin
@@ -177,7 +191,7 @@ module gtc_apb (
           apb_pslverr <= 1'b1;
         end
       end else if (start) begin
-        if (!core_ready_pclk) begin
+        if (!core_ready_pclk || held) begin
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
         end else if (accept) begin

@@ -783,7 +783,18 @@ module grodno_tc_tb;
         if (probe_cycle == -2)
           probe_cycle = cyc;
       end
+      if (model.top_patch)
+        patch_top_bytes(model.top_patch_cycle + LATENCY_CYCLES, model.top_patch_value);
     end
+  endfunction
+
+  // Bytes 30 and 31 of a two-tag SOP word that has not left yet
+  function automatic void patch_top_bytes(longint cycle, logic [15:0] value);
+    if (!expected.exists(cycle)) begin
+      fail($sformatf("bench: no SOP word expected in cycle %0d for its top correction bytes", cycle));
+      return;
+    end
+    expected[cycle].data = lane_set(lane_set(expected[cycle].data, 30, value[15:8]), 31, value[7:0]);
   endfunction
 
   always @(negedge clk) begin
@@ -2334,6 +2345,301 @@ module grodno_tc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Two-tag correction top bytes
+  // ---------------------------------------------------------------------------
+  localparam int TOP_LATENCY_NS = 100;
+  localparam int TOP_MAPPER_NS  = 50;
+  localparam int TOP_STAMP_AGE  = 103;
+
+  ingress_t top_plan [longint];
+  int       top_frames = 0;
+
+  // Stamp of an SOP word presented in the given cycle, for R = 253 ns
+  function automatic logic [79:0] aged_stamp(longint cycle);
+    logic [47:0] seconds;
+    logic [31:0] fraction;
+    gen.tod_at(cycle + 3 - TOP_STAMP_AGE, seconds, fraction);
+    return {seconds, fraction};
+  endfunction
+
+  // Event frame with messageLength 44 after two tags, of 70 or 72 bytes
+  function automatic frame_spec_t top_spec(logic [47:0] nanoseconds, int message_type);
+    frame_spec_t spec;
+    spec = sized_spec(KIND_L2, 2, top_frames % 3 == 1 ? 68 : 66, 66);
+    spec.second_tpid       = top_frames % 5 != 4;
+    spec.message_byte[3:0] = 4'(message_type);
+    spec.correction        = {nanoseconds, top_frames % 4 == 0 ? 16'h0 : 16'(gen.random32())};
+    if (top_frames % 11 == 7)
+      spec.fcs_mode = FCS_BAD;
+    top_frames++;
+    return spec;
+  endfunction
+
+  // Word 0 at the SOP slot and word 1 gap slots later. Slot k is presented
+  // in cycle base + k.
+  function automatic words_t plan_frame(int channel, frame_spec_t spec, longint base,
+                                        longint sop_slot, int gap);
+    words_t words;
+    words = gen.frame_words(channel, gen.build_frame(spec), aged_stamp(base + sop_slot));
+    plan_word(sop_slot, words.pop_front());
+    plan_word(sop_slot + gap, words.pop_front());
+    return words;
+  endfunction
+
+  function automatic void plan_word(longint slot, ingress_t word);
+    if (top_plan.exists(slot))
+      fail($sformatf("bench: slot %0d of the two-tag plan is taken twice", slot));
+    top_plan[slot] = word;
+  endfunction
+
+  // The remaining words of a frame in the next free slots after word 1
+  function automatic void plan_rest(longint after, words_t words);
+    longint slot;
+    slot = after;
+    foreach (words[index]) begin
+      do
+        slot++;
+      while (top_plan.exists(slot));
+      top_plan[slot] = words[index];
+    end
+  endfunction
+
+  // Corrections that do and do not carry or borrow across bit 32 with R = 253 ns
+  function automatic void top_corrections(ref logic [47:0] values [$]);
+    values = '{-48'd58};
+    for (int value = 1; value <= 100; value++)
+      if (value != 58)
+        values.push_back(-48'(value));
+    values = {values, -48'd252, -48'd253, -48'd254, -48'd255, -48'd400, -48'd1_000_000};
+    values = {values, 48'h0000_FFFF_FF03, 48'h0000_FFFF_FF02, 48'h0000_FFFF_FFFF,
+              48'h0000_FFFF_FF9C, 48'h0000_FFFF_FE00, 48'h0000_7FFF_FFFF};
+    for (int bit_index = 0; bit_index < 16; bit_index++)
+      values.push_back({16'((32'h1 << bit_index) - 1), 32'hFFFF_FFFF - 32'(gen.random_range(0, 252))});
+    for (int index = 0; index < 6; index++)
+      values.push_back({16'(gen.random32()), gen.random32() & 32'h7FFF_FFFF});
+  endfunction
+
+  // Frames of one group as SOP slot * 16 + gap to word 1
+  function automatic channels_t top_layout(int index);
+    case (index)
+      0:       return '{1};
+      1:       return '{2};
+      2:       return '{2, 18};
+      3:       return '{3};
+      4:       return '{3, 19, 35};
+      5:       return '{3, 17};
+      6:       return '{3, 20};
+      7:       return '{1, 33};
+      8:       return '{17, 3};
+      9:       return '{6};
+      default: return '{12};
+    endcase
+  endfunction
+
+  // Every correction once, in groups of every layout in turn, then a frame
+  // abandoned after its SOP and a dropped word between SOP and word 1
+  task automatic top_stream(int channels [$], int outsider, int types [$]);
+    logic [47:0] values [$];
+    longint      base;
+    longint      start;
+    longint      last;
+    int          group;
+    int          next;
+    frame_spec_t spec;
+    words_t      words;
+
+    top_corrections(values);
+    wait_drained();
+    @(posedge clk);
+    #0.1;
+    base  = cyc;
+    start = 0;
+    group = 0;
+    next  = 0;
+    top_plan.delete();
+    while (next < values.size()) begin
+      channels_t layout;
+      words_t    rest [$];
+      longint    after [$];
+      layout = top_layout(group % 11);
+      foreach (layout[index]) begin
+        if (next == values.size())
+          break;
+        spec = top_spec(values[next], types[next % types.size()]);
+        rest.push_back(plan_frame(channels[(group + index) % channels.size()], spec, base,
+                                  start + layout[index] / 16, layout[index] % 16));
+        after.push_back(start + layout[index] / 16 + layout[index] % 16);
+        next++;
+      end
+      foreach (rest[index])
+        plan_rest(after[index], rest[index]);
+      void'(top_plan.last(last));
+      start = last + 1 + group % 3;
+      group++;
+    end
+
+    // A new SOP on the same channel right after word 0
+    spec = top_spec(-48'd20, 0);
+    words = gen.frame_words(channels[0], gen.build_frame(spec), aged_stamp(base + start));
+    plan_word(start, words[0]);
+    spec = top_spec(-48'd21, 1);
+    plan_rest(start + 2, plan_frame(channels[0], spec, base, start + 1, 1));
+
+    // A word of a channel outside any frame, dropped between SOP and word 1
+    spec = top_spec(-48'd22, 0);
+    plan_rest(start + 8, plan_frame(channels[1], spec, base, start + 6, 2));
+    words = gen.frame_words(outsider, gen.build_frame(gen.non_event_spec(4, 80)), gen.stamp_for(cyc));
+    plan_word(start + 7, words[1]);
+
+    void'(top_plan.last(last));
+    for (longint slot = 0; slot <= last; slot++)
+      ingress_queue.push_back(top_plan.exists(slot) ? top_plan[slot] : gen.idle_word());
+    wait_quiet();
+    foreach (channels[index])
+      read_counters(channels[index]);
+    register_read(12'h00C);
+  endtask
+
+  task automatic test_top_bytes();
+    int channels [$];
+    int gaps_before [5];
+    int stomps_before;
+    int disabled_before [4];
+
+    channels = pick_channels(5);
+    register_write(12'h008, TOP_LATENCY_NS);
+    for (int index = 0; index < 4; index++)
+      register_write(mapper_address(channels[index]), TOP_MAPPER_NS);
+    register_write(12'h004, 32'h1);
+    register_read(12'h010);
+
+    // Sync and Delay_Req, then every type with Pdelay disabled
+    gaps_before   = model.top_moved_gaps;
+    stomps_before = model.rows_seen[5];
+    top_stream(channels[0:3], channels[4], '{0, 1});
+    for (int gap = 1; gap < 5; gap++)
+      if (model.top_moved_gaps[gap] == gaps_before[gap])
+        fail($sformatf("bench: no two-tag frame with word 1 %0d cycles after word 0 moved its top bytes",
+                       gap));
+    if (model.rows_seen[5] == stomps_before)
+      fail("bench: no two-tag frame was stomped for its top bytes");
+
+    disabled_before = model.disabled_types;
+    register_write(12'h010, 32'h3);
+    top_stream(channels[0:3], channels[4], '{2, 0, 3, 1});
+    if (model.disabled_types[2] == disabled_before[2] || model.disabled_types[3] == disabled_before[3])
+      fail("bench: no two-tag Pdelay frame was left unchanged by EVENT_EN");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // APB reset pulses
+  // ---------------------------------------------------------------------------
+  logic [31:0] pulse_value = 32'h0;
+
+  function automatic logic [31:0] next_pulse_value();
+    pulse_value += 32'h1111;
+    return pulse_value;
+  endfunction
+
+  // presetn low for seven pclk cycles from 1 ns after an edge, after idle
+  // cycles of the bus. With a write dropped, the master's own reset cuts its
+  // setup phase at the third edge, so it has no access phase.
+  task automatic pulse_with_drop(int idle, bit drop, logic [11:0] address);
+    apb_drain();
+    pclk_cycles(idle - 1);
+    @(posedge pclk);
+    #1;
+    presetn      = 1'b0;
+    apb_checking = 0;
+    pclk_cycles(2);
+    if (drop) begin
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b1;
+      apb_paddr   = address;
+      apb_pwdata  = next_pulse_value();
+    end
+    pclk_cycles(1);
+    apb_psel     = 1'b0;
+    apb_checking = 1;
+    pclk_cycles(4);
+    presetn = 1'b1;
+  endtask
+
+  // Odd and even numbers of transfers since the last pulse, the read after
+  // each release included, every write and every dropped write with its own
+  // value, so that a repeated or dropped access shows in the next read
+  task automatic test_apb_pulses();
+    string steps [$];
+    int    drops [$];
+    int    idles [$];
+    int    spare [$];
+
+    steps = '{"W", "W", "", "WRW", "RW", "WWWW", "R", "WRWRWW", "RR"};
+    drops = '{0, 1, 1, 0, 1, 0, 1, 1, 1};
+    idles = '{5, 5, 5, 1, 5, 3, 2, 5, 5};
+    pulse_with_drop(5, 0, 12'h008);
+    foreach (steps[round]) begin
+      if (round > 0)
+        register_read(12'h008);
+      foreach (steps[round][index]) begin
+        if (steps[round][index] == "W")
+          register_write(12'h008, next_pulse_value());
+        else
+          register_read(12'h008);
+      end
+      pulse_with_drop(idles[round], 1'(drops[round]), round == 8 ? 12'h010 : 12'h008);
+    end
+    register_read(12'h008);
+    register_read(12'h010);
+    register_read(12'h004);
+
+    // A repeat of the same write changes nothing, so the last transfer is a
+    // mapper write starved by SOP words, which a repeat would perform.
+    spare = pick_channels(3);
+    register_write(mapper_address(spare[2]), next_pulse_value());
+    flood_channels = '{spare[0], spare[1]};
+    source = SOURCE_SOP_ONLY;
+    clk_cycles(20);
+    starved_access(1, mapper_address(spare[2]), next_pulse_value());
+    source = SOURCE_NONE;
+    pulse_with_drop(5, 0, 12'h008);
+    register_read(mapper_address(spare[2]));
+    register_read(12'h008);
+    short_core_resets(2);
+  endtask
+
+  // Short rst_n after an odd number of transfers, with a write whose setup
+  // phase is in each pclk cycle after it. Where the request flag is still
+  // being cleared, the write waits for the bridge instead of ending with an
+  // error. Transfers taken counts those since the flags were last cleared.
+  task automatic short_core_resets(int taken);
+    apb_result_t result;
+    logic [31:0] value;
+    for (int phase = 0; phase < 2; phase++)
+      for (int delay = 0; delay < 8; delay++) begin
+        if (taken % 2 == 0)
+          register_read(12'h008);
+        @(posedge pclk);
+        #(1 + 5 * phase);
+        core_reset(SHORT_RESET);
+        pclk_cycles(delay);
+        value = next_pulse_value();
+        apb_call(1, 12'h008, value, JUDGE_NONE, result);
+        if (!result.done)
+          fail($sformatf("APB write 008 %0d pclk cycles after a short rst_n did not end", delay));
+        else if (!result.error)
+          model.register_write(12'h008, value);
+        taken = result.done && !result.error;
+
+        wait (rst_n);
+        pclk_cycles(APB_RESET_GRACE + 1);
+        register_read(12'h008);
+        taken++;
+      end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
   // Tests of one run, separated by commas
@@ -2363,6 +2669,8 @@ module grodno_tc_tb;
       "counters":     test_counters();
       "event_types":  test_event_types();
       "event_writes": test_event_writes();
+      "top_bytes":    test_top_bytes();
+      "apb_pulses":   test_apb_pulses();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -298,6 +298,8 @@ package gtc_model_pkg;
     int          predicted;
     logic [47:0] correction_in;
     logic [47:0] correction_out;
+    longint      sop_cycle;
+    bit          top_written;
 
     function new();
       clear();
@@ -318,6 +320,8 @@ package gtc_model_pkg;
       predicted       = 0;
       correction_in   = '0;
       correction_out  = '0;
+      sop_cycle       = 0;
+      top_written     = 0;
     endfunction
   endclass
 
@@ -340,6 +344,10 @@ package gtc_model_pkg;
     int           early_seen;
     int           changed_types  [4];
     int           disabled_types [4];
+    int           top_moved_gaps [5];
+    bit           top_patch;
+    longint       top_patch_cycle;
+    logic [15:0]  top_patch_value;
     string        faults       [$];
 
     function new();
@@ -356,6 +364,11 @@ package gtc_model_pkg;
         changed_types[message_type]  = 0;
         disabled_types[message_type] = 0;
       end
+      for (int gap = 0; gap < 5; gap++)
+        top_moved_gaps[gap] = 0;
+      top_patch       = 0;
+      top_patch_cycle = 0;
+      top_patch_value = '0;
       core_reset();
     endfunction
 
@@ -433,6 +446,7 @@ package gtc_model_pkg;
 
       result = '{default: '0};
       result.fcs_lane = 0;
+      top_patch       = 0;
       if (!word.valid)
         return result;
 
@@ -450,6 +464,7 @@ package gtc_model_pkg;
                                              mapper[word.channel]);
         frame.residence_known = mapper_known[word.channel];
         frame.enable          = corr_en;
+        frame.sop_cycle       = cycle;
       end
 
       result.valid   = 1;
@@ -520,6 +535,24 @@ package gtc_model_pkg;
             out_lanes[40 + 4 * frame.tags - base] = 8'h00;
             out_lanes[41 + 4 * frame.tags - base] = 8'h00;
           end
+
+          // Two tags: bytes 30 and 31 are still in the pipeline with word 0
+          // when this word follows it within two cycles, and are then
+          // rewritten there. The bench patches that egress word.
+          if (frame.kind == KIND_L2 && frame.tags == 2) begin
+            longint gap;
+            gap = cycle - frame.sop_cycle;
+            if (gap <= 2) begin
+              frame.top_written   = 1;
+              frame.out_bytes[30] = frame.correction_out[47:40];
+              frame.out_bytes[31] = frame.correction_out[39:32];
+              top_patch           = 1;
+              top_patch_cycle     = frame.sop_cycle;
+              top_patch_value     = frame.correction_out[47:32];
+            end
+            if (frame.correction_out[47:32] != frame.correction_in[47:32])
+              top_moved_gaps[gap < 4 ? int'(gap) : 4]++;
+          end
         end
       end
 
@@ -586,7 +619,7 @@ package gtc_model_pkg;
         row = 3;
       else if (!input_good)
         row = 4;
-      else if (frame.kind == KIND_L2 && frame.tags == 2 &&
+      else if (frame.kind == KIND_L2 && frame.tags == 2 && !frame.top_written &&
                frame.correction_out[47:32] != frame.correction_in[47:32])
         row = 5;
       else if (data_length > frame.predicted && data_length % WORD_BYTES >= 29)
