@@ -852,6 +852,12 @@ module grodno_tc_tb;
     end
     if (result.error)
       return;
+    if (model.write_open && request.address == model.open_address) begin
+      if (!model.read_settles(request.address, result.data, value))
+        fail($sformatf("APB read %h returned %h, expected %h or %h", request.address, result.data,
+                       value, model.open_value));
+      return;
+    end
     value = model.register_value(request.address, exact);
     if (kind == REG_FRAMES || kind == REG_CORRECTED || kind == REG_STOMPED) begin
       counter_t counter;
@@ -2566,6 +2572,117 @@ module grodno_tc_tb;
     presetn = 1'b1;
   endtask
 
+  // A write that the master keeps selected through a presetn pulse. The setup
+  // phase comes setup_after pclk cycles after presetn falls, or before the fall
+  // for a negative value. The task returns in the ending cycle with the bus
+  // still selected, so the caller must queue the next transfer at once.
+  task automatic kept_write(logic [11:0] address, logic [31:0] value, int setup_after, int pulse,
+                            int core_reset_at, output apb_result_t result, output int after_release);
+    int fall;
+    int setup;
+
+    fall   = setup_after < 0 ? -setup_after : 0;
+    setup  = fall + setup_after;
+    result = '{default: '0};
+    apb_drain();
+    @(posedge pclk);
+    #1;
+    for (int cycle = 0; ; cycle++) begin
+      if (cycle == setup) begin
+        apb_psel            = 1'b1;
+        apb_penable         = 1'b0;
+        apb_pwrite          = 1'b1;
+        apb_paddr           = address;
+        apb_pwdata          = value;
+        result.entered      = cyc;
+        result.entered_pclk = pcyc;
+      end
+      if (cycle == setup + 1)
+        apb_penable = 1'b1;
+      if (cycle == fall) begin
+        presetn      = 1'b0;
+        apb_checking = 0;
+      end
+      if (cycle == fall + 3)
+        apb_checking = 1;
+      if (cycle == fall + pulse)
+        presetn = 1'b1;
+      if (core_reset_at > 0 && cycle == fall + core_reset_at)
+        core_reset_request = SHORT_RESET;
+
+      if (cycle > setup) begin
+        #8;
+        if (apb_pready) begin
+          result.done   = 1;
+          result.error  = apb_pslverr;
+          result.data   = apb_prdata;
+          result.ended  = cyc + 2;
+          after_release = cycle - fall - pulse;
+          return;
+        end
+        result.waits++;
+        if (result.waits > APB_TIMEOUT) begin
+          fail($sformatf("APB write %h kept through presetn: no apb_pready after %0d access cycles",
+                         address, result.waits));
+          presetn     = 1'b1;
+          apb_psel    = 1'b0;
+          apb_penable = 1'b0;
+          return;
+        end
+      end
+      @(posedge pclk);
+      #1;
+    end
+  endtask
+
+  // Kept write, then a read of its register in the next cycle and a write
+  // and read of another value. A write waiting when the reset takes effect
+  // ends with an error after the release, having been performed or not in the
+  // core. A write set up in the reset is taken after the release.
+  task automatic kept_case(logic [11:0] address, int setup_after, int pulse, int core_reset_at = 0,
+                           bit write_next = 0);
+    apb_result_t result;
+    apb_result_t next;
+    logic [31:0] value;
+    longint      ending_pclk;
+    int          after_release;
+    string       name;
+
+    value = next_pulse_value();
+    name  = $sformatf("APB write %h kept through presetn (setup %0d cycles after the fall, pulse %0d)",
+                      address, setup_after, pulse);
+    kept_write(address, value, setup_after, pulse, core_reset_at, result, after_release);
+    ending_pclk = pcyc;
+
+    // Any SOP flood stops with the ending
+    source = SOURCE_NONE;
+    if (!result.done)
+      return;
+    $display("NOTE %s: pslverr %b, ended %0d pclk cycles after the release", name, result.error,
+             after_release);
+    if (after_release < 1)
+      fail($sformatf("%s ended before the release", name));
+    if (setup_after < 0 && !result.error)
+      fail($sformatf("%s ended without pslverr", name));
+    if (setup_after >= 0 && result.error)
+      fail($sformatf("%s ended with pslverr", name));
+
+    // A core reset after the first performance clears the register, so a
+    // second performance shows in the read that follows.
+    if (setup_after >= 0)
+      model.register_write(address, value);
+    else if (core_reset_at == 0)
+      model.register_write_open(address, value);
+
+    apb_call(write_next, address, next_pulse_value(), JUDGE_MAP, next);
+    if (next.entered_pclk != ending_pclk + 1)
+      fail($sformatf("bench: transfer after the %s started %0d pclk cycles after its ending cycle",
+                     name, next.entered_pclk - ending_pclk));
+    if (!write_next)
+      register_write(address, next_pulse_value());
+    register_read(address);
+  endtask
+
   // Odd and even numbers of transfers since the last pulse, the read after
   // each release included, every write and every dropped write with its own
   // value, so that a repeated or dropped access shows in the next read
@@ -2607,6 +2724,24 @@ module grodno_tc_tb;
     register_read(mapper_address(spare[2]));
     register_read(12'h008);
     short_core_resets(2);
+
+    // Writes kept selected through presetn
+    kept_case(12'h008, -1, 5);
+    kept_case(mapper_address(spare[2]), -1, 6, 0, 1);
+    kept_case(12'h008, -1, 7);
+    kept_case(12'h008, 3, 5);
+    kept_case(mapper_address(spare[2]), 4, 6, 0, 1);
+    kept_case(12'h008, 6, 7);
+
+    // rst_n pulsed inside presetn. The pulse outlasts the eight pclk cycles
+    // after rst_n in which the core still counts as in reset, so the transfer
+    // after the release must complete normally.
+    kept_case(12'h008, -1, 14, 3);
+
+    // Kept mapper write still starved by SOP words when the reset takes effect
+    source = SOURCE_SOP_ONLY;
+    clk_cycles(20);
+    kept_case(mapper_address(spare[2]), -3, 6);
   endtask
 
   // Short rst_n after an odd number of transfers, with a write whose setup

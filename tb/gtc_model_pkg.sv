@@ -348,6 +348,9 @@ package gtc_model_pkg;
     bit           top_patch;
     longint       top_patch_cycle;
     logic [15:0]  top_patch_value;
+    bit           write_open;
+    logic [11:0]  open_address;
+    logic [31:0]  open_value;
     string        faults       [$];
 
     function new();
@@ -369,6 +372,9 @@ package gtc_model_pkg;
       top_patch       = 0;
       top_patch_cycle = 0;
       top_patch_value = '0;
+      write_open      = 0;
+      open_address    = '0;
+      open_value      = '0;
       core_reset();
     endfunction
 
@@ -380,6 +386,8 @@ package gtc_model_pkg;
       event_en_open = '0;
       latency_ns    = '0;
       dropped       = '0;
+      if (register_of(open_address) != REG_MAPPER)
+        write_open = 0;
       origin        = '{ingress_cycle: -1, frames: '0, corrected: '0, stomped: '0};
       for (int channel = 0; channel < CHANNELS; channel++) begin
         state[channel].clear();
@@ -391,6 +399,8 @@ package gtc_model_pkg;
 
     // Register writes that completed without error
     function void register_write(logic [11:0] address, logic [31:0] value);
+      if (address == open_address)
+        write_open = 0;
       case (register_of(address))
         REG_CONTROL: corr_en = value[0];
         REG_LATENCY: latency_ns = value;
@@ -404,6 +414,23 @@ package gtc_model_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // A write that may or may not have taken effect. The next read may return
+    // the old or the written value and settles the register on it.
+    function void register_write_open(logic [11:0] address, logic [31:0] value);
+      write_open   = 1;
+      open_address = address;
+      open_value   = value;
+    endfunction
+
+    function bit read_settles(logic [11:0] address, logic [31:0] data, output logic [31:0] old_value);
+      bit exact;
+      old_value = register_value(address, exact);
+      if (data != old_value && data != open_value)
+        return 0;
+      register_write(address, data);
+      return 1;
     endfunction
 
     // Expected read value, with exact cleared for a value whose order is free
