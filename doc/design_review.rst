@@ -36,13 +36,18 @@ R2    A right-aligned EOP data term with a fixed  serious   Empty lanes are zero
 R3    A 60-byte Sync tagged by a bridge (64       serious   The regenerate state is advanced by the actual      bench run ``special``
       data bytes, pad at 62 and 63) was stomped             end. Early bytes that turn out to be pad are part
       at its EOP.                                           of the change pattern.
-R4    A negative correction with two L2 tags      minor     None within the fixed latency. The frame is         bench run ``special``
-      carries into bytes that have already                  stomped and counted.
-      left.
+R4    A negative correction with two L2 tags      serious   Word 0 takes bytes 30 and 31 of the new correction  bench run ``special``
+      carries into bytes that have already                  when the rewrite word follows within two cycles,
+      left.                                                 from the rewrite word in S6 or S5. A later rewrite
+                                                            word cannot be waited for within the fixed
+                                                            latency, so such a frame is stomped and counted,
+                                                            and the README lists it as a requirement not met.
 R5    A core reset while an APB write waits       serious   Each domain's reset state is synchronized into      bench runs ``core_reset``,
-      completes the write without an error, or              the other. Both flags are held at zero in reset,    ``apb_reset``
-      replays it after the reset.                           the bridge answers with an error, and the flags
-                                                            are compared only after the synchronizer refills.
+      completes the write without an error, or              the other, and the bridge answers with an error.    ``apb_reset``
+      replays it after the reset.                           A reset clears the request flag only once the
+                                                            acknowledge is seen cleared, the bridge reopens
+                                                            only with both flags at zero, and no transfer is
+                                                            taken in the APB reset.
 R6    Synchronous resets behind a gate held off   serious   Every gate enable includes the unit's               four-state reset simulation,
       by idle inputs never act, so a phantom                synchronized reset.                                 gate simulation from random
       word can leave.                                                                                           and all-ones starts
@@ -155,4 +160,25 @@ E5    With the release's design file, the         minor     The ECO has its own 
       revision 1.2 netlist against release
       1.1's RTL and model (ID 0x4754_0100, an
       error at 0x010).
+====  ==========================================  ========  ==================================================  ==============================
+
+6 Findings on the release 1.3 changes
+=====================================
+
+The two corrections of release 1.3, the top correction bytes of two-tag L2
+frames and the order in which a reset clears the APB handshake flags, were
+reviewed in the same way, with the requirements, the plan's sections 2, 4.3
+and 5, the specification and the changed RTL. Cases were worked by hand and
+in simulations of the whole block. The finding is listed in the following
+table.
+
+====  ==========================================  ========  ==================================================  ==============================
+No.   Failing case                                Severity  Fix                                                 Covered by
+====  ==========================================  ========  ==================================================  ==============================
+A1    A master keeps a write in its access phase  minor     A transfer that is waiting when the APB reset       bench run ``apb_reset``, test
+      through a ``presetn`` pulse. The core has             takes effect and stays selected ends after the      ``apb_pulses``
+      performed the write before the reset took             release with ``apb_pslverr`` high and is not taken
+      effect, and after the release the bridge              again.
+      takes the held access phase as a new
+      transfer and performs it again.
 ====  ==========================================  ========  ==================================================  ==============================

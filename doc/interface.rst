@@ -19,9 +19,7 @@ regenerates the FCS. A frame that arrives with a bad FCS leaves with a
 stomped FCS. The block never stalls and has no backpressure.
 
 This document states what is seen at the ports and registers. It is the
-reference for the testbench and its model. It covers release 1.1 and
-revision 1.2, which differ only in the EVENT_EN register (section 5.5) and
-the ID value. Where the text does not name a revision, it holds for both.
+reference for the testbench and its model, and it describes release 1.3.
 
 2 Ports
 =======
@@ -83,7 +81,8 @@ Its EOP word holds 32 minus ``in_empty`` valid bytes in lanes 0 upwards, and
 ``in_empty`` is read only on EOP words. A word with both ``in_sop`` and
 ``in_eop`` is a one-word frame. The last four valid bytes of a frame are its
 FCS. Byte *i* of a frame is lane *i* mod 32 of its word *i* / 32, and word 0
-is the SOP word.
+is the SOP word. While ``in_valid`` is low the other ingress inputs are
+ignored.
 
 A word is accepted when the core is out of reset and either the word has
 ``in_sop`` set or its channel is in a frame. A channel is in a frame from an
@@ -152,9 +151,9 @@ smaller. The predicted FCS occupies bytes *Np* to *Np* + 3.
 
 A candidate is changed when, in addition, the CONTROL register's CORR_EN bit
 is set when the frame's SOP word is processed, the rewrite word is not an EOP
-word, and *Np* is at least 32 times (rewrite word + 1). In revision 1.2 the
-bit of EVENT_EN that its messageType selects must also be set (section 5.5).
-Every other frame is unchanged.
+word, and *Np* is at least 32 times (rewrite word + 1), and the bit of
+EVENT_EN that its messageType selects is set (section 5.5). Every other
+frame is unchanged.
 
 4.2 Residence time
 ------------------
@@ -168,8 +167,9 @@ The residence time *R* of the frame is
 computed modulo 2^64, where ts is the frame's ``in_ts``, *c* its channel,
 LATENCY_NS the register of that name and MAPPER[*c*] the channel's mapper
 constant. LATENCY_NS and MAPPER[*c*] are read as unsigned 32-bit numbers.
-For a frame in flight while LATENCY_NS or CORR_EN is written the order is
-free, so software changes them only between event frames.
+LATENCY_NS, like CORR_EN, is read when the frame's SOP word is processed.
+For an SOP word presented while a write to either is in progress the order
+is free.
 
 4.3 Changes to a changed frame
 ------------------------------
@@ -177,8 +177,10 @@ free, so software changes them only between event frames.
 In the rewrite word of a changed frame:
 
 * the nanosecond field *C* becomes (*C* + *R*) mod 2^48, where the low 48
-  bits of *R* are added. For L2 with two tags only bytes 32 to 35 are
-  written, and bytes 30 and 31, which left in word 0, keep their value.
+  bits of *R* are added. For L2 with two tags, bytes 30 and 31 lie in word
+  0 and are written there only when word 1, the rewrite word, is presented
+  one or two cycles after the SOP word. Otherwise they leave with their
+  input value and only bytes 32 to 35 are written.
 * for IPv4, the UDP checksum becomes zero.
 
 When the predicted FCS starts in one word and ends in the next (*Np* mod 32
@@ -212,8 +214,9 @@ Row   Frame                                              FCS bytes in the EOP wo
 2     unchanged, input FCS bad                           bytes of NOT FCS(in[0 .. N−1])
 3     changed, *N* < *Np*                                not specified (stomped)
 4     changed, input FCS bad                             bytes of NOT FCS(out[0 .. N−1])
-5     changed, L2 with two tags, *C* + *R* differs from  bytes of NOT FCS(out[0 .. N−1])
-      *C* in its top 16 bits
+5     changed, L2 with two tags, word 1 presented three  bytes of NOT FCS(out[0 .. N−1])
+      or more cycles after the SOP word, and *C* + *R*
+      differs from *C* in its top 16 bits
 6     changed, *N* > *Np*, and an FCS byte lies in the   bytes of NOT FCS(out[0 .. N−1])
       word before the EOP word
 7     changed, otherwise                                 bytes of FCS(out[0 .. N−1])
@@ -237,13 +240,15 @@ in the following table. Bits not listed read as zero and ignore writes.
 ===============  ==========  ======  =====================================================
 Address          Name        Access  Contents
 ===============  ==========  ======  =====================================================
-0x000            ID          RO      0x4754_0100 in release 1.1, 0x4754_0101 in revision 1.2
+0x000            ID          RO      0x4754_0101
 0x004            CONTROL     RW      bit 0 CORR_EN, reset 0
 0x008            LATENCY_NS  RW      fixed latency in ns added to the residence, reset 0
-0x00C            DROPPED     RO      words dropped after reset (section 3.2), wraps, reset 0;
-                                     for drops in flight during a read the order is free
-0x010            EVENT_EN    RW      revision 1.2 only: bits 3:0, event types corrected,
-                                     reset 0xF (section 5.5)
+0x00C            DROPPED     RO      words dropped after reset (section 3.2), 32 bits, wraps,
+                                     reset 0; a read includes every word dropped in a slot
+                                     that left the egress ports (``out_valid`` low in cycle
+                                     *n* + 11) before its setup phase, and no word presented
+                                     after it ended
+0x010            EVENT_EN    RW      bits 3:0, event types corrected, reset 0xF (section 5.5)
 0x400 + 4 *c*    MAPPER[c]   RW      mapper constant of channel *c* in ns, no reset
 0x800 + 16 *c*   FRAMES[c]   RO      frames of channel *c*, 24 bits, wraps
 0x804 + 16 *c*   CORRECTED   RO      changed frames of channel *c*, 20 bits, wraps
@@ -262,7 +267,7 @@ A frame is counted when its EOP word is accepted. FRAMES counts every frame,
 CORRECTED every changed frame, and STOMPED every frame of rows 2 to 6 of
 section 4.4. After a core reset every counter of every channel reads zero.
 A read returns a count that includes every frame whose EOP word was
-presented on the egress ports before the read entered the core, and no frame
+presented on the egress ports before the read's setup phase, and no frame
 whose EOP word was presented on the ingress ports after the read ended; for
 frames in between the order is free. A channel idle for 16 cycles before
 and during a read reads exactly.
@@ -272,24 +277,24 @@ and during a read reads exactly.
 
 MAPPER[*c*] is held in a single-port memory that is also read for every SOP
 word that is not an EOP word. An APB access to it waits for a cycle without
-such a read. The constants are changed by neither reset, so software
-writes them once before it sets CORR_EN. A write takes effect for SOP words presented after the write
-ended; for an SOP word presented while the write is in progress the order is
-free.
+such a read. The core reset leaves the constants unchanged, so software
+writes them once before it sets CORR_EN. A write takes effect for SOP words
+presented after the write ended. SOP words presented before its setup phase
+use the old value, and for an SOP word presented while the write is in
+progress the order is free.
 
 5.4 Waits
 ---------
 
 An access to MAPPER or to a counter address, the reserved word included,
 that has not found a free cycle of its memory after 256 core cycles ends
-with ``apb_pslverr`` and has no effect.
+with ``apb_pslverr`` and has no effect. Each accepted EOP word takes one
+cycle of the counter memory.
 
 5.5 Event-type enable
 ---------------------
 
-EVENT_EN exists in revision 1.2 only. In release 1.1 the address 0x010 is
-outside the map, and every access to it ends with ``apb_pslverr``. In both,
-the addresses 0x014 to 0x3FC are outside the map.
+The addresses 0x014 to 0x3FC are outside the map.
 
 Bit *t* of EVENT_EN enables the correction of event messages whose
 messageType (the low nibble of byte *P*, section 4.1) is *t*. The types are
@@ -305,10 +310,9 @@ Bit  messageType
 ===  =====================
 
 Bits 31:4 read zero and ignore writes. The core reset sets the register to
-0xF, and the APB reset leaves it unchanged. Waits and errors of an access
-are those of CONTROL. Software that never writes EVENT_EN, such as software
-of release 1.1 that writes CONTROL with 0x1, therefore corrects every event
-type.
+0xF. Waits and errors of an access are those of CONTROL. Software that never
+writes EVENT_EN, and only writes CONTROL with 0x1, therefore corrects every
+event type.
 
 A candidate whose messageType bit is clear is an unchanged frame in every
 respect. Its correctionField and UDP checksum keep their input values, its
@@ -332,10 +336,7 @@ from the setup phase to that access cycle          either value, the order is
 A write between the SOP word and word 1 of an IPv4 frame, or of an L2 frame
 with two tags, therefore applies to that frame. When ``rst_n`` is asserted,
 frames in flight are dropped as section 6.2 states, and EVENT_EN reads 0xF
-from the first access that completes normally after the reset. When
-``presetn`` alone is asserted, a write to EVENT_EN in progress may or may
-not take effect, as for any register, and frames are processed with the
-value that EVENT_EN holds.
+from the first access that completes normally after the reset.
 
 6 APB and resets
 ================
@@ -345,11 +346,12 @@ value that EVENT_EN holds.
 
 The slave follows APB3. A transfer has a setup phase (``apb_psel`` high,
 ``apb_penable`` low) and one or more access cycles (both high). The transfer
-ends in the access cycle in which ``apb_pready`` is high, which also gives
+starts at the ``pclk`` edge that samples its setup phase and ends in the
+access cycle in which ``apb_pready`` is high, which also gives
 ``apb_prdata`` and ``apb_pslverr``. Outside that cycle ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` are zero. The number of wait cycles is not
 fixed, because the request and the answer cross between ``pclk`` and
-``clk``.
+``clk``. ``pclk`` may stop between transfers while both resets are high.
 
 6.2 Resets
 ----------
@@ -363,13 +365,27 @@ cycles of its own clock after the pin changes.
 ======================  ==============================================================
 State                   Behaviour
 ======================  ==============================================================
-``presetn`` asserted    ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are zero. An
-                        access in progress in the core may or may not take effect.
+``presetn`` asserted    Until the reset takes effect the slave may still end a
+                        transfer that the master has dropped. From then on
+                        ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are zero.
+                        An access in progress in the core may or may not take effect,
+                        and has taken effect or not before the first transfer after
+                        the release ends. No other access is performed in the reset.
+                        A transfer that was waiting when the reset took effect and
+                        that the master keeps selected ends after the release with
+                        ``apb_pslverr`` high and no further effect, as does any
+                        transfer that follows it while ``apb_psel`` stays high. A
+                        transfer that the master drops in the reset has no effect,
+                        and one set up later in the reset, after ``apb_psel`` was
+                        low, and kept is taken after the release. The
+                        APB reset leaves every register and counter unchanged.
 ``rst_n`` asserted      ``out_valid`` and all egress outputs are zero, ingress words are
                         dropped, and registers and counters return to reset values. An
                         APB transfer that starts four or more ``pclk`` cycles after
                         ``rst_n`` is asserted, while the core is in reset, ends in its
-                        first access cycle with ``apb_pslverr`` high. A transfer in
+                        first access cycle with ``apb_pslverr`` high. One whose setup
+                        phase lies within three ``pclk`` cycles after ``presetn`` is
+                        released may take up to two more access cycles. A transfer in
                         progress ends normally if its access was performed in the core
                         before the reset took effect, and otherwise with
                         ``apb_pslverr`` high and no effect.
@@ -390,7 +406,8 @@ starts in that window ends with an error.
 7 Scan
 ======
 
-In functional mode ``scan_en`` and ``scan_mode`` are low. With ``scan_mode``
+In functional mode ``scan_en`` and ``scan_mode`` are low, and ``scan_in``
+is ignored. With ``scan_mode``
 high the synchronized resets follow the pins. With ``scan_en`` high every
 clock gate is open, the memories are not written, and the 16 chains shift
 from ``scan_in`` to ``scan_out`` at 100 MHz. ``scan_out`` is zero in the RTL.

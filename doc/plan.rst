@@ -35,7 +35,8 @@ S4     Window of carry and word, header decode. Time-of-day difference.
        Group R read.
 S5     Residence sum, group R write. Frame decision, predicted end.
 S6     Correction add.
-S7     Byte-lane insertion of correction and checksum. Delta data term,
+S7     Byte-lane insertion of correction and checksum, and of the top
+       correction bytes of two-tag L2 into word 0. Delta data term,
        advanced to the predicted end. Group B read.
 S8     Loop B: regenerate state and frame flags. Group B write.
 S9     EOP advance of the regenerate and check states.
@@ -113,8 +114,16 @@ is *f* XOR *F*, where *F* is the register of the change pattern from a zero
 start over the data, and the correct FCS of the outgoing frame is *c* XOR
 *F*. The stomp is NOT(*c* XOR *F*).
 
-The change pattern is nonzero only in the rewrite word and in bytes written
-early, so loop B holds no data term. It keeps *Y*, the delta register
+The change pattern is nonzero only in the rewrite word, in bytes written
+early and, for L2 with two tags, in bytes 30 and 31 of word 0, so loop B
+holds no data term. Word 0 of such a frame takes bytes 30 and 31 of the new
+correction in S7 when the channel's next word, its rewrite word, is in S6
+(from that word's correction add) or in S5 (from a second adder on its
+correction and word 0's residence). The rewrite word then carries the
+change of those bytes into D(delta) through one more matrix, Adv\ :sub:`32`
+of their register, and is not stomped for them. A rewrite word three or
+more cycles behind finds the bytes gone, and a change in them stomps the
+frame. Within the fixed latency no rewrite word can be waited for. It keeps *Y*, the delta register
 pre-advanced by *q* = *Np* mod 32 bytes:
 
 * before the rewrite word *Y* is zero;
@@ -151,10 +160,18 @@ edge.
 The two domains meet only in the APB bridge. The ``pclk`` side holds the
 request and toggles a request flag, which is synchronized into ``clk``. The
 ``clk`` side performs the access and answers with a toggled acknowledge.
-Each domain's reset state is synchronized into the other. While either is
-in reset both flags are held at zero and the bridge ends every access at
-once with an error. After a core reset the ``clk`` side compares the flags
-only once its synchronizer has refilled.
+Each domain's reset state is synchronized into the other, and the ``pclk``
+side holds ``apb_ready`` low while either is in reset. A reset never clears
+one flag while the other side can still act on the difference. The core
+reset stops issuing at once. The ``pclk`` side clears its request flag
+only once ``apb_ready`` has been low for a ``pclk`` edge and the
+acknowledge, synchronized without reset, reads zero; by then the ``clk``
+side has closed the bridge and cleared its acknowledge, which takes it
+four ``clk`` cycles. ``apb_ready`` rises again only with both flags at
+zero, one ``pclk`` cycle or more after the clear, so the cleared request
+reaches ``clk`` first. A transfer is taken only out of the APB reset, so
+no request field is loaded in it. While the core is in reset the bridge
+ends every new access at once with an error.
 
 6 Floorplan
 ===========
@@ -437,8 +454,8 @@ The late branch costs the worst paths as follows.
 
 A shallower feed of the east CRC registers (their own branch from the root,
 or the repeat chain started at the gate) would recover most of that
-setup margin and the hold buffers. It needs a new tree, so it was left for
-a later release rather than made in the ECO of revision 1.2.
+setup margin and the hold buffers. It needs a new tree and is not part of
+release 1.3.
 
 7 Timing set-up
 ===============
@@ -472,38 +489,16 @@ macros are not on the chains, and their writes are blocked while
 ``scan_en`` is high. A chain never ends on the first stage of a
 synchronizer.
 
-9 Revision 1.2
-==============
+9 Releases
+==========
 
-Revision 1.2 adds EVENT_EN (Grodno-TC interface specification, section
-5.5) as a functional ECO on release 1.1's final database, so that the
-release's layout, clock tree and sign-off are kept and only the new logic
-is placed and routed.
-
-The four enable flops sit in the register file on a leaf of its gated
-clock and decode, write and read like CONTROL. Their values run north to
-the parser through an inverter beside each flop and a buffer at the
-parser. There they gate the six event kinds at the D inputs of
-``s5_kind``: for each kind, the two low bits of the messageType byte that
-the kind's decode reads select one enable bit through two AO22 gates and
-one AO33, which also takes the kind's decode. The messageType flops lie up
-to 30 um from the muxes, so each drives only an inverter beside it. The
-read data and error of 0x010 and the new ID bit are ORed into the D inputs
-of ``acc_rdata[3:0]`` and ANDed into ``acc_err``. The error term uses the
-OR of the first group of the release's OA33 gate ahead of ``acc_err``,
-which is low exactly when the wait limit ends an access, because
-``acc_valid`` enters that gate only in its second group. The change takes
-87 cells.
-
-The new flops enter a chain between two register-file flops, which are
-``clk`` flops past any lockup latch, so that chain grows from 339 to 343
-flops, the longest of the sixteen (the others keep 339 and 340). A new
-cell takes filler sites only, one site clear of any other cell and, where
-a site within 4 um allows, under no M1 or M2 wire of another net, and the
-new cells and fillers join VDD and VSS by the block's global connection
-rules. The route holds every unchanged net as a FIXED wire (section 6.5
-explains why an old wire must not be ripped up) and runs in two sessions:
-the second releases a held signal net that the first leaves a short
-against and routes it again. The repair may only swap flavours, in
-functional mode and for hold in scan shift mode, and every trunk net must
-keep its wire shape for shape.
+Release 1.1 is the first release signed off. Revision 1.2 added EVENT_EN
+(Grodno-TC interface specification, section 5.5) as a functional ECO on
+release 1.1's final database: 87 cells placed on filler sites and routed
+with every other wire held. Release 1.3 builds the same function from the
+RTL with two corrections: the top correction bytes of two-tag L2 frames
+(section 4.3) and the order in which a reset clears the APB handshake
+flags (section 5). It is laid out anew by the release flow, so the ECO
+stages of revision 1.2 (``flow/eco1.mk``, ``flow/scripts/eco1_*.tcl``,
+``eco/event_enable.patch`` and its sign-off configuration) are no longer
+part of the build. They run at commit ebcd366 on release 1.1's sources.

@@ -69,39 +69,33 @@ seeds)              and 72 bytes), frames that end short, straddling predicted F
 ==================  ======================================================================  ======
 
 The workload run measures 272.05 Gb/s, and every run measures a latency of
-11 cycles (run 13). The twelve runs, the ``waits`` run included, take 1.2 s
-of simulation on the RTL in the sign-off command's bench group
-(``signoff run signoff/grodno_tc.toml --only design,bench``, figure
-``rtl_simulation_s``), which gave the same throughput and latency.
+11 cycles (run 28). The twelve runs take 7.5 s of simulation on the RTL in
+the sign-off command's bench group (``signoff run signoff/grodno_tc.toml
+--only design,bench``, figure ``rtl_simulation_s``).
 
 3 Coverage and mutants
 ======================
 
-The figures from the sign-off command's function groups in run 13
-(``make signoff`` at commit 23fbac8, release 1.0) are given in the
-following table. The same figures were read in run 11, and again in runs
-19, 22 and 24 (release 1.1), whose draws left the same two control
-survivors, 93 and 104, described below.
+The figures from the sign-off command's function groups in run 28
+(release 1.3, the testbench of commit d5c6f99) are given in the following
+table.
 
 ==============================  =========================  =====================
 Check                           Result                     Limit
 ==============================  =========================  =====================
-Lines covered                   510 of 510 (100%)          90%
-Branches covered                140 of 140 (100%)          90%
+Lines covered                   531 of 531 (100%)          90%
+Branches covered                152 of 152 (100%)          90%
 Mutants caught, all modules     30 of 30                   85%
-Mutants caught, control logic   18 of 20                   70%
-Gate simulation, synthesized    11 runs from three random  every run
-netlist                         starts and all ones
+Mutants caught, control logic   19 of 20                   70%
+Gate simulation, synthesized    12 runs from three random  every run
+and final netlists              starts and all ones
 ==============================  =========================  =====================
 
-Two control mutants survive. Both change only when a clock gate opens, and
-neither changes an output under legal inputs, so both are listed here.
+One control mutant survives (105). It changes only when a clock gate
+opens and no output under legal inputs. Earlier draws also left
+``gtc_apb.sv``'s start term of the request-copy enable stuck at 1, which
+the present draw does not take, and the own check below catches both.
 
-* ``gtc_apb.sv``, the start term of the request-copy enable stuck at 1. The
-  request gate then opens in every ``pclk`` cycle while the core is ready,
-  and the request fields are also copied in idle cycles. The core captures
-  them only after the request toggle, and APB requires the master to hold
-  them stable until the transfer ends.
 * ``gtc_rewrite.sv``, the reset term of the rewrite unit's clock-gate
   enable inverted. The gate then stays open in every cycle out of reset,
   and in reset it opens only while a stage holds a valid word. The stage
@@ -182,18 +176,17 @@ and 18 of 20, with the two survivors of section 3 unchanged. Coverage
 with the ``waits`` run (``signoff run signoff/grodno_tc.toml --only
 coverage``) is 510 of 510 lines and 140 of 140 branches.
 
-4 Revision 1.2
-==============
+4 Event-type enable and the release 1.3 corrections
+===================================================
 
-Revision 1.2 (EVENT_EN, Grodno-TC interface specification, section 5.5)
-is verified with the testbench and model of the patch ``eco/event_enable.patch``,
-written from the specification by an author other than the RTL's. The
-sign-off command allows twelve runs, so a run may name several tests
-(``+test=frames,event_types``). The first test of a run keeps the stimulus
-of release 1.1, and each later one starts after a short core reset with an
-access to EVENT_EN in the first cycle after it. The new tests and the
-release tests that gained revision 1.2 cases are given in the following
-table.
+EVENT_EN (Grodno-TC interface specification, section 5.5) and the two
+corrections of release 1.3 (sections 4.3, 4.4 and 6.2) are verified by
+tests written from the specification by an author other than the RTL's.
+The sign-off command allows twelve runs, so a run may name several tests
+(``+test=frames,event_types``). The first test of a run keeps its earlier
+stimulus, and each later one starts after a short core reset with an
+access in the first cycle after it. These tests, and the earlier tests
+that gained cases, are given in the following table.
 
 ==================  ======================================================================
 Test                Contents
@@ -217,17 +210,43 @@ Test                Contents
                     first cycle after the reset.
 ``apb_reset``       EVENT_EN keeps its value through each ``presetn`` pulse; accesses to
                     0x010 in the first cycle after the release.
+``top_bytes``       Two-tag L2 Syncs and Delay_Reqs of 70 and 72 bytes with *R* = 253 ns
+(both ``special``   and corrections of −58 ns, every value from −1 to −100 ns, −252 to
+runs)               −255 ns, values near 2^32 that do and do not carry, a carry through
+                    each of the 16 top bits, and random values. Word 1 comes one or two
+                    cycles after the SOP word (with an idle slot, another channel's word
+                    or a dropped word between), three cycles after, and 6 or 12 cycles
+                    after, and one frame is abandoned by a new SOP. A second pass with
+                    EVENT_EN = 0x3 sends Pdelay frames that must pass unchanged. Every
+                    egress byte and FCS, and CORRECTED, STOMPED and DROPPED are checked
+                    exactly, and the test fails if any of the four timings of word 1 is
+                    missing.
+``apb_pulses``      ``presetn`` pulses of seven ``pclk`` cycles after one to seven
+(``apb_reset``      transfers, with dropped write setup phases sampled in the reset and a
+run)                distinct value for every write, each register read back in the first
+                    cycle after the release. One round ends with a mapper write that the
+                    wait limit ends, so that a repeat of it would change the constant.
+                    Short core resets follow odd transfer counts, with a write started
+                    in each ``pclk`` cycle after the reset. Writes kept selected through
+                    a pulse must end with ``apb_pslverr`` after the release and leave
+                    the old or the new value, and one round pulses ``rst_n`` inside the
+                    pulse so that a second performance would show. Setup phases
+                    presented later in the reset, after ``apb_psel`` was low, and kept
+                    are taken once after the release. A master that follows a kept
+                    transfer with a new setup phase without dropping ``apb_psel`` was
+                    simulated once outside the bench (the new transfer ended with
+                    ``apb_pslverr`` and no effect, as section 6.2 states), and no
+                    bench run checks it.
 ==================  ======================================================================
 
-On the patched RTL all twelve runs pass, the workload measures 272.05
-Gb/s, and every run 11 cycles of latency. Coverage is 519 of 519 lines and
-144 of 144 branches. The mutant draw caught 30 of 30 data mutants and 18
-of 20 control mutants. The two survivors are the release's pair under new
-numbers, 93 (``u_apb.start`` stuck at 1) and 105 (``~rst_n`` inverted in
-the rewrite unit's clock-gate enable). The own gate-activity check, run
-with the ECO's design file on copies of the patched RTL that carry each of
-them, failed on both (request gate opened with its enable low in 205 to 526
-cycles a run, and the rewrite gate in 608 to 10,108), and passed on the
-patched RTL. A model that ignores EVENT_EN fails ``event_types``,
-``event_writes``, ``core_reset`` and ``apb_reset``, and one that reads it
-at the SOP word fails ``event_writes``.
+On the RTL of run 28 all twelve runs pass, the workload measures 272.05
+Gb/s, and every run 11 cycles of latency (figures of section 3). A model
+that ignores EVENT_EN fails ``event_types``, ``event_writes``,
+``core_reset`` and ``apb_reset``, and one that reads it at the SOP word
+fails ``event_writes``. On the sources before the release 1.3
+corrections, ``top_bytes`` fails at its first frame (lanes 30 and 31 of
+word 0 keep 0xFFFF), and ``apb_pulses`` fails on a dropped write's value
+read back after the release. On the bridge before its held-transfer flag
+(commit 77e9b90), ``apb_pulses`` fails with five errors: kept writes end
+without ``apb_pslverr``, and the held write is performed again after a
+core reset inside the pulse.
