@@ -16,37 +16,35 @@ two copies, one per 200G line group. Its ports and behaviour are specified
 in the Grodno-TC interface specification, and its pipeline, floorplan and
 clock tree in the Grodno-TC implementation plan.
 
-The views for hand-off are those of release 1.1 (commit bc12c87, run 22,
-whose flow is that of commit b9e676e). The block is signed off on that run: it passes the
-sign-off command (SIGNOFF PASS, 28 checks passed) and the project's clock
-report at SS and FF, with setup +4.9 ps and hold +10.6 ps at FF. Run 22
-took its stages up to the guides from run 20 and its trunk stage from run
-21, each up to date by its inputs' content (Grodno-TC runs, section 2).
-Run 24, one ``make signoff`` from a clean checkout of the same flow with an
-empty build folder, built the same views byte for byte (the SPEF date line
-and the GDS time stamps aside) and passed every check with the same
-figures.
+The views for hand-off are those of release 1.3 (commit e6ed68b, run 28).
+On that run the block passes the sign-off command (SIGNOFF PASS, 27 checks
+passed), with setup +3.0 ps at SS and hold +8.3 ps at FF. The project's
+clock report fails at SS and at FF on one piece of leaf clock wire, 0.22 um
+on M6 in ``clknet_leaf_106_u_context.gclk``, where the Long-life grade
+keeps leaf wire on M2 to M5 (section 7.1). The block is therefore not
+signed off on run 28.
 
 Its grid carries no straps on M6 and M7, only the 0.60 um landing pads of
 eight-row via stacks from the M5 straps to the M8 mesh, so the chip sees
 the same M8 and M9 supply pins and the same M1 to M7 obstruction in the
 LEF as in release 1.0. Inside the block, M6 and M7 carry the clock trunks
-(6,946.8 um of the 7,299.5 um of trunk wire; the rest is pin access within
-1 um of a pin) and signal wire (23,707 um on M6 and 4,089 um on M7 in all,
-clock included). Its static drop is 1.78% on VDD and 1.29% on VSS, its
-port skew on ``clk`` 19.4 ps at SS, and every clock pin is within 50 ps
-(38.4 ps at SS, 30.8 ps at FF). The late rising clock arrivals at its
-register and macro clock pins, as the clock report times them under the
-functional SDC, spread over
-139.2 ps at SS (287.8 to 427.1 ps, mean 313.2 ps) and 91.6 ps at FF (176.5
-to 268.1 ps, mean 193.5 ps); ``pclk``'s over 15.4 ps at SS (123.2 to
-138.7 ps) and 9.8 ps at FF (73.9 to 83.7 ps). Its Liberty models passed
-the abstract check at SS and FF, the worst figure being the earliest
-output change, 25.3 ps late at SS against 30 ps (``out_data[151]``).
+(5,789.3 um of the 6,112.6 um of trunk wire, the rest being pin access
+within 1 um of a pin) and signal wire (23,697 um on M6 and 3,321 um on M7
+in all, clock included). Its static drop is 1.78% on VDD and 1.28% on VSS,
+its port skew on ``clk`` 33.0 ps at SS, and every clock pin is within
+50 ps (41.6 ps at SS, 35.3 ps at FF). The late rising clock arrivals at
+its register and macro clock pins, as the clock report times them under
+the functional SDC, spread over 119.5 ps at SS (261.4 to 380.8 ps, mean
+298.4 ps) and 72.1 ps at FF (161.8 to 233.8 ps, mean 183.4 ps). Those of
+``pclk`` spread over 14.2 ps at SS (122.9 to 137.1 ps) and 8.8 ps at FF
+(73.6 to 82.4 ps). Its Liberty models pass the abstract check at SS and
+FF. The figures nearest their tolerance are both at SS. The model gives the
+latest output change of ``out_data[4]`` 8.6 ps early against 9.4 ps, and
+the earliest change of ``out_data[148]`` 26.3 ps late against 30 ps.
 
-The figures of sections 2 to 11 are those of run 22. The tables of
+The figures of sections 2 to 11 are those of run 28. The tables of
 sections 4, 5 and 6.2 are printed by ``scripts/integration_tables.py``
-from the abstract check's files and the Liberty models of run 22
+from the abstract check's files and the Liberty models of run 28
 (``python3 scripts/integration_tables.py build/checks/abstract_check
 build/back/views`` after ``make abstract_check``).
 
@@ -74,13 +72,13 @@ Set-up     ``constraints/long_life.tcl``                     all         both   
 
 The SS corner is 0.63 V and 100 C, and the FF corner 0.77 V and 0 C. The
 ``views`` stage places a copy of both SDC files and of the set-up beside
-the Liberty models. The contents of the views in run 22 are as follows.
+the Liberty models. The contents of the views in run 28 are as follows.
 
 * The GDS is streamed from the final DEF with the kit's cell layouts. The
   cells of ``fakeregfile_128x64`` and ``fakeram7_128x64`` are empty,
   because the kit ships no layout for them.
-* The netlist holds 46,357 logic cells, 526 tie cells, the eight macros
-  and 243,927 tap and filler cells, and has no supply ports.
+* The netlist holds 46,508 logic cells, 526 tie cells, the eight macros
+  and 243,073 tap and filler cells, and has no supply ports.
 * The kit has one set of extraction rules, so the two SPEF files differ
   only in their date line.
 * The LEF gives each of the 823 signal pins as one rectangle on its edge,
@@ -122,7 +120,7 @@ polygon.
 Signal wiring stays on M7 and below, the pins use M4 to M7, and M8 and M9
 carry only power. The pins are given
 in the following table, which ``scripts/pin_table.tcl`` generates from the
-final database of run 22 (``openroad -exit -no_init
+final database of run 28 (``openroad -exit -no_init
 scripts/pin_table.tcl``). A position is the centre of the pin along its
 edge, y on the west, east and vertical notch edges and x on the others.
 
@@ -176,21 +174,21 @@ asynchronously at its pin and synchronized inside, so its clock must run
 while the reset is held.
 
 The insertion delay that the chip sees is given in the following table,
-from the flat timing of run 22 with the long-life derates. It is the
+from the flat timing of run 28 with the long-life derates. It is the
 arrival of the rising clock edge at the register clock pins, the macros
 aside, counted from the edge at the input of the driver that the SDC puts
 on the clock pin (BUFx8 on ``clk``, BUFx4 on ``pclk``). The mean is the
 reference of the port budgets. The clock-tree arcs of the Liberty models
 are written without derates and are given beside it for the rising edge.
 
-=========  ======  =========  ========  ===========  =====================
-Clock      Corner  Least      Mean      Greatest     Liberty, min to max
-=========  ======  =========  ========  ===========  =====================
-``clk``    SS      230.2 ps   281.8 ps  427.1 ps     234.3 to 374.7 ps
-``clk``    FF      142.3 ps   174.7 ps  268.1 ps     148.0 to 239.9 ps
-``pclk``   SS      99.0 ps    120.9 ps  138.7 ps     91.6 to 108.7 ps
-``pclk``   FF      59.8 ps    72.7 ps   83.7 ps      57.0 to 67.9 ps
-=========  ======  =========  ========  ===========  =====================
+==========  ========  ==========  ==========  ==========  =====================
+Clock       Corner    Least       Mean        Greatest    Liberty, min to max
+==========  ========  ==========  ==========  ==========  =====================
+``clk``     SS        209.2 ps    268.2 ps    380.9 ps    211.9 to 332.4 ps
+``clk``     FF        130.7 ps    165.6 ps    233.8 ps    135.4 to 208.0 ps
+``pclk``    SS        98.7 ps     121.0 ps    137.1 ps    91.6 to 107.5 ps
+``pclk``    FF        59.6 ps     72.9 ps     82.5 ps     56.9 to 66.9 ps
+==========  ========  ==========  ==========  ==========  =====================
 
 The least and greatest figures take the early and the late arrival of each
 pin. Section 1 gives the late arrivals alone, macros included, as the
@@ -225,7 +223,7 @@ bounded from the pin to their synchronizer by one cycle of their own clock,
 without clock latency and without a hold check.
 
 What the block requires at its pins is given in the following table, from
-the flat timing of run 22 with the long-life derates. An input must arrive
+the flat timing of run 28 with the long-life derates. An input must arrive
 the setup figure before the capturing edge and hold for the hold figure
 after it. An output changes between the earliest and the latest
 clock-to-output figure after the launching edge. All figures include the
@@ -233,26 +231,26 @@ SDC's clock uncertainty (28 ps setup, 8 ps hold) and count from the clock
 edge at the input of the clock pin's driver, and each is the worst of its
 ports.
 
-====================  ========  ==========  ==========
-Ports                 Figure    SS          FF
-====================  ========  ==========  ==========
-``in_*``              setup     216.4 ps    119.4 ps
-``in_*``              hold      198.7 ps    138.6 ps
-``tod_*``             setup     87.4 ps     17.9 ps
-``tod_*``             hold      192.9 ps    133.7 ps
-APB inputs            setup     161.8 ps    83.4 ps
-APB inputs            hold      45.3 ps     41.6 ps
-``scan_in[7]``        setup     82.1 ps     40.8 ps
-``scan_in[7]``        hold      44.5 ps     39.3 ps
-other ``scan_in``     setup     88.5 ps     13.6 ps
-other ``scan_in``     hold      192.4 ps    137.4 ps
-``out_*``             latest    524.3 ps    301.2 ps
-``out_*``             earliest  361.3 ps    218.6 ps
-APB outputs           latest    301.7 ps    164.6 ps
-APB outputs           earliest  197.2 ps    111.5 ps
-``scan_out``          latest    539.5 ps    315.5 ps
-``scan_out``          earliest  353.7 ps    205.6 ps
-====================  ========  ==========  ==========
+===================  ==========  ==========  ==========
+Ports                Figure      SS          FF
+===================  ==========  ==========  ==========
+``in_*``             setup       183.0 ps    103.0 ps
+``in_*``             hold        195.6 ps    135.7 ps
+``tod_*``            setup       78.8 ps     13.3 ps
+``tod_*``            hold        198.4 ps    137.1 ps
+APB inputs           setup       213.2 ps    116.5 ps
+APB inputs           hold        55.8 ps     47.1 ps
+``scan_in[7]``       setup       83.7 ps     41.9 ps
+``scan_in[7]``       hold        43.1 ps     38.5 ps
+other ``scan_in``    setup       38.8 ps     7.3 ps
+other ``scan_in``    hold        203.0 ps    138.0 ps
+``out_*``            latest      506.5 ps    285.2 ps
+``out_*``            earliest    324.3 ps    191.1 ps
+APB outputs          latest      294.2 ps    161.5 ps
+APB outputs          earliest    197.4 ps    112.1 ps
+``scan_out``         latest      519.4 ps    294.9 ps
+``scan_out``         earliest    336.9 ps    195.3 ps
+===================  ==========  ==========  ==========
 
 6 Timing abstract
 =================
@@ -275,7 +273,7 @@ model's clock-to-output arcs like those of any cell, but it derates no setup
 or hold value. The ``views`` stage therefore moves each setup and hold
 value by what the long-life set-up adds to it, measured on the flat block,
 and leaves the clock-to-output tables without derates. It also gives VDD
-and VSS as supply pins. In run 22 it moved 1,912 setup and hold values
+and VSS as supply pins. In run 28 it moved 1,912 setup and hold values
 in the model of each corner.
 
 The model has the following limits, which the chip must allow for.
@@ -283,13 +281,13 @@ The model has the following limits, which the chip must allow for.
 * Each output has one clock-to-output table, taken from its latest path.
   The chip derates it by 0.95 for the earliest change, while the flat
   block's earliest change comes by a faster path and with its clock cells
-  at 0.92, so the model gives the earliest change up to 25.28 ps late at SS
-  and 16.25 ps late at FF (run 22). The chip adds 30 ps of hold margin on
+  at 0.92, so the model gives the earliest change up to 26.33 ps late at SS
+  and 16.04 ps late at FF (run 28). The chip adds 30 ps of hold margin on
   paths launched at the block's outputs, or times them with the flat
   netlist.
 * The arcs take a sharp edge at ``clk`` and ``pclk``. With the SDC's
-  drivers the flat block's outputs are up to 6.93 ps later on ``clk`` and
-  10.60 ps later on ``pclk`` at SS (run 22).
+  drivers the flat block's outputs are up to 8.64 ps later on ``clk`` and
+  9.45 ps later on ``pclk`` at SS (run 28).
 * ``scan_en`` and ``scan_mode`` have no arcs, because they are constant in
   functional mode. Scan shift is timed with the flat netlist, its SPEF and
   ``constraints/scan_shift.sdc``.
@@ -333,30 +331,28 @@ uncertainty. The earliest clock-to-output is held to the 30 ps hold margin
 that the chip adds at the block's outputs (section 6.1). The reset pins are
 reported and not judged.
 
-The models of run 11 failed the check at both corners, because their
-setup and hold values lacked the long-life derates. Those of run 13 and of
-run 22 pass it at SS and at FF. The results of run 22 are given in the
-following table as the worst difference of each group in ps, positive
-where the model promises the chip more than the flat block gives.
+The models of run 28 pass the check at SS and at FF. The results are
+given in the following table as the worst difference of each group in ps,
+positive where the model promises the chip more than the flat block gives.
 
-=========  ========================  ==========  ==========
-Group      Figure                    SS          FF
-=========  ========================  ==========  ==========
-``in``     setup                     +3.10       +2.42
-``in``     hold                      +2.93       -1.54
-``tod``    setup                     +1.12       +1.96
-``tod``    hold                      +2.91       -0.99
-``out``    latest clock-to-output    +6.93       +1.87
-``out``    earliest clock-to-output  +25.28      +16.25
-``apb``    setup                     -1.98       -0.51
-``apb``    hold                      +6.93       +2.63
-``apb``    latest clock-to-output    +10.60      +5.34
-``apb``    earliest clock-to-output  +11.83      +6.32
-``scan``   setup                     +3.51       +2.70
-``scan``   hold                      +6.93       +2.63
-``scan``   latest clock-to-output    +4.94       -1.38
-``scan``   earliest clock-to-output  +22.80      +14.89
-=========  ========================  ==========  ==========
+==========  ==========================  ========  ========
+Group       Figure                      SS        FF
+==========  ==========================  ========  ========
+``in``      setup                       +3.02     +2.49
+``in``      hold                        +3.06     -1.56
+``tod``     setup                       +0.91     +1.68
+``tod``     hold                        +3.04     -0.68
+``out``     latest clock-to-output      +8.64     +5.25
+``out``     earliest clock-to-output    +26.33    +16.04
+``apb``     setup                       -1.83     -0.43
+``apb``     hold                        +6.76     +2.56
+``apb``     latest clock-to-output      +9.45     +4.25
+``apb``     earliest clock-to-output    +11.86    +6.52
+``scan``    setup                       +2.19     +2.02
+``scan``    hold                        +6.76     +2.55
+``scan``    latest clock-to-output      +5.21     -0.58
+``scan``    earliest clock-to-output    +24.92    +15.22
+==========  ==========================  ========  ========
 
 7 Long-life set-up
 ==================
@@ -400,8 +396,8 @@ kit's own transition limits stay in force beside those of the set-up.
 The clock routing of the Long-life grade (trunk nets on M6 and M7, leaf
 nets on M2 to M5) is made by the flow's clock routing and not by the
 script, where the kit's platform routes clocks on M4 to M7. It is
-measured by the project's clock report, which failed on run 13 (release
-1.0) and passes at SS and FF on run 22 (release 1.1, section 1).
+measured by the project's clock report, which fails at SS and FF on run 28
+on the one piece of leaf wire on M6 given in section 1.
 
 7.2 Use at the chip
 -------------------
@@ -432,11 +428,11 @@ VDD at (15 + 40i, 15 + 40j) um and VSS offset by half a pitch in both axes.
 The bumps over the notch belong to the time-of-day unit. Each net has
 vertical M9 straps and horizontal M8 straps, 1.6 um wide on an 8 um pitch,
 and each M9 strap of a net passes under its bump sites. The sign-off's drop
-analysis of run 22 feeds VDD at 57 points and VSS at 39 points under the
+analysis of run 28 feeds VDD at 57 points and VSS at 39 points under the
 bumps.
 
-The static drop of run 22 is given in the following table. It was found
-at the typical corner (0.7 V) on the workload run, 84.5 mW, with 2.5 mW
+The static drop of run 28 is given in the following table. It was found
+at the typical corner (0.7 V) on the workload run, 84.2 mW, with 2.5 mW
 added to each macro's Liberty power. The block's drop adds to the chip's,
 so the chip keeps its own share below what the block leaves of the 2%
 budget of each rail.
@@ -445,21 +441,19 @@ budget of each rail.
 Rail   Drop   Worst point                                             Share of 2%   Left to chip
 =====  =====  ======================================================  ============  ==============
 VDD    1.78%  ``u_context.u_carry_ram0.u_ram`` at (35.0, 81.9) um     89%           0.22%, 1.5 mV
-VSS    1.29%  ``u_context.u_regen_ram.u_ram`` at (165.6, 41.5) um     64%           0.71%, 5.0 mV
+VSS    1.28%  ``u_context.u_regen_ram.u_ram`` at (165.6, 41.5) um     64%           0.72%, 5.0 mV
 =====  =====  ======================================================  ============  ==============
 
-Of the 84.5 mW, 55.0 mW is in the macros, 8.7 mW in the clock network and
-1.1 mW leakage. Run 13's grid, with M6 and M7 strap pairs, dropped 1.25% on
-VDD and 1.01% on VSS. Release 1.1 gave M6 and M7 to the clock trunks and
-keeps only via stacks there (section 1), which leaves the chip 0.22% of
-VDD's budget at the worst point, over the macro
-``u_context.u_carry_ram0.u_ram``.
+Of the 84.2 mW, 55.0 mW is in the macros, 8.4 mW in the clock network and
+1.1 mW leakage. The grid gives M6 and M7 to the clock trunks and keeps only
+via stacks there (section 1), which leaves the chip 0.22% of VDD's budget
+at the worst point, over the macro ``u_context.u_carry_ram0.u_ram``.
 
 9 Test
 ======
 
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-6 hold 340 flip-flops and chains 7 to 15 hold 339 (run 22). Chain 7 starts
+12 hold 341 flip-flops and chains 13 to 15 hold 340 (run 28). Chain 7 starts
 on the ``pclk`` flip-flops and passes to the ``clk`` flip-flops through the
 lockup latch ``scan_lockup_7``, so ``scan_in[7]`` is timed against
 ``pclk``. ``scan_out`` carries the last flip-flop of its chain in every
@@ -483,7 +477,7 @@ The chip must respect the following keep-outs.
   these layers over the block is limited to its own supply mesh on the
   same straps.
 * The notch belongs to the chip, and the block has no geometry in it on
-  any layer. The LEF of run 22 blocks none of it (section 2).
+  any layer. The LEF of run 28 blocks none of it (section 2).
 * Each pin is reached from outside the outline on its own layer, the
   time-of-day pins from within the notch.
 
@@ -494,31 +488,30 @@ The kit's SRAM macros have only a typical Liberty view (0.7 V, 25 C), which
 is read at every corner with the macro derates of section 7. The following
 figures rest on it and are therefore estimates.
 
-* The block's internal slack, +4.9 ps setup at SS and +10.6 ps hold at FF
-  in run 22, which includes paths to and from the macros.
+* The block's internal slack, +3.0 ps setup at SS and +8.3 ps hold at FF
+  in run 28, which includes paths to and from the macros.
 * The power of section 8, 55.0 mW of which is the macros' Liberty power
   and the 2.5 mW added to each, and the static drop computed from it.
 
-In the flat timing of run 22 at SS and at FF, the worst setup and hold
+In the flat timing of run 28 at SS and at FF, the worst setup and hold
 path of every port and transition neither starts nor ends at a macro nor
 passes through one, so the port figures of sections 5 and 6 do not rest on
 the macros. The abstract check's flat sessions list such paths in
 ``flat_slow_macros.tsv`` and ``flat_fast_macros.tsv``, and both lists are
-empty for run 22.
+empty for run 28.
 
-12 Revision 1.2
-===============
+12 Register changes
+===================
 
-Revision 1.2 adds the EVENT_EN register, which lets line-card software
-choose the event message types that receive the residence time (Grodno-TC
-interface specification, section 5.5). It is built as a functional ECO on
-the final database of release 1.1. Outline, pins, pin order, ports and the
-placement of every cell of release 1.1 are unchanged, so the partition
-drops into the chip as release 1.1 does. Only the registers and the ID
-differ at the ports. They are given in the following table.
+Release 1.1 and revision 1.2 are withdrawn, and release 1.3 holds the
+EVENT_EN register in its RTL. The register lets line-card software choose
+the event message types that receive the residence time (Grodno-TC
+interface specification, section 5.5). Against release 1.1, chip software
+sees a new ID and the new register, as given in the following table. Every
+other address behaves as in release 1.1.
 
 ===============  ==========  ======  =================================  =================================
-Address          Name        Access  Release 1.1                        Revision 1.2
+Address          Name        Access  Release 1.1                        Release 1.3
 ===============  ==========  ======  =================================  =================================
 0x000            ID          RO      0x4754_0100                        0x4754_0101
 0x004            CONTROL     RW      bit 0 CORR_EN, reset 0             unchanged
@@ -531,22 +524,5 @@ Address          Name        Access  Release 1.1                        Revision
 ===============  ==========  ======  =================================  =================================
 
 The core reset sets EVENT_EN to 0xF, so software written for release 1.1
-corrects every event type as before. The views of revision 1.2 are built
-by ``make eco1_views`` in ``build/eco1/back`` under the same names as those
-of section 2: ``final.gds``, ``grodno_tc.lef``, ``views/grodno_tc_slow.lib``
-and ``views/grodno_tc_fast.lib``, ``final.v``, ``final_slow.spef`` and
-``final_fast.spef``, and the SDC files beside the models. The SDC files
-and the long-life set-up are those of release 1.1.
-
-Run 26 built these views by ``make -j2 -k signoff`` from a clean checkout
-(Grodno-TC runs, section 2). Its LEF is byte for byte release 1.1's, since
-outline, pins and obstructions are unchanged. Its Liberty models differ
-from release 1.1's by the extracted parasitics of the new wires and are
-checked against the flat block's timing by ``make abstract_check_eco1``,
-with the tolerances of section 4. The check passed at SS and FF on run 26's
-views. The worst figure is again the earliest output change of
-``out_data[151]``, 25.3 ps late at SS against 30 ps (release 1.1: 25.3 ps),
-and at FF the abstract's scan-out delay is 1.4 ps slower than the flat
-block's (``scan_out[12]``), on the safe side. The worst figure of every group
-lies within 0.05 ps of release 1.1's (run 24's views), though in some
-groups another pin is now the worst.
+corrects every event type as before. Software can tell the two releases
+apart by the ID.
