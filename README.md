@@ -109,7 +109,7 @@ finding R18), and release 1.3 adds EVENT_EN and the two corrections above
 
 | Item | State |
 |---|---|
-| `clock_layers` (own check) | Fails at SS and FF on run 28: one 0.22 um piece of leaf clock wire on M6 in `clknet_leaf_106_u_context.gclk`, left there by the route of every net, since no stage routes a leaf net again as the trunk repair does for trunk nets. Listed in `signoff/pending`. Release 1.3 is not signed off until it is clean |
+| `clock_layers` (own check) | Fails at SS and FF on run 28: one 0.22 um piece of leaf clock wire on M6 in `clknet_leaf_106_u_context.gclk`, left there by the route of every net, since no stage routes a leaf net again as the trunk repair does for trunk nets. A trial stage (run 28b) routed the net again alone on M2 to M5 with no violation, but the router dropped the wires of every net set aside as special, so it was not committed; holding the other nets as FIXED wires is the next attempt (Grodno-TC runs, section 2, run 28b). Listed in `signoff/pending`. Release 1.3 is not signed off until it is clean |
 | `clock_transition` (tool) | Tried again on run 28 with the command's version 1.6d: `clocks` judged the 5,454 register clock pins at TT only (worst 25.4 ps), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and finds 41.6 ps at SS and 35.3 ps at FF on run 28 |
 | Two-tag L2 frames with a late word 1 | Requirement not met, listed in the table of targets: the top correction bytes leave in word 0 before a late word 1 is seen, and no design within the fixed latency of at most 12 cycles can wait for a word that the interface lets arrive any number of cycles later |
 | Kept transfer followed by a new setup phase | A master that follows a transfer kept selected through `presetn` with a new setup phase without dropping `apb_psel` gets an error for the new transfer too (Grodno-TC interface specification, section 6.2). It was simulated once outside the testbench, and no bench run checks it |
