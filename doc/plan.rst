@@ -321,7 +321,12 @@ A leaf net is a clock net that drives a register or a macro clock pin,
 and every other clock net, clock-gate feeds among them, is a trunk net.
 Trunk nets are routed on M6 and M7 only, by the global router's clock layer
 range. Leaf nets are held to M2 to M5 by a second global route of the leaf
-nets alone on those layers, whose guides the detailed router follows.
+nets alone on those layers, whose guides the detailed router follows. It
+may still step off them onto M6 for a short piece (0.22 um of one net on
+run 28), so the leaf repair stage after the route of every net takes up
+the wire of any leaf net with a piece above M5 and routes it again, with
+every other net held as a FIXED wire and M6 and M7 obstructed over the
+die.
 
 A trunk net reaches a buffer's M1 pin through a via stack from M1 to M6
 over the pin. Each of M2 to M5 in the stack carries a landing pad and may

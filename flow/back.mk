@@ -13,7 +13,7 @@ BACK_CLOCK    := -i flow/scripts/clock_nets.tcl
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 BACK_VIEWS    := $(BACK_DIR)/views
 
-.PHONY: back cts cts_repair grt guides trunks trunk_repair route eco final gds views clock_report
+.PHONY: back cts cts_repair grt guides trunks trunk_repair route leaf_repair eco final gds views clock_report
 back: views
 
 # ------------------------------------------------------------------------------
@@ -55,10 +55,15 @@ route: trunk_repair
 	    -i $(BACK_DIR)/12_trunk_repair.odb -i $(BACK_DIR)/12_trunk_repair_held.txt \
 	    -o $(BACK_DIR)/12_route.odb -- $(BACK_OPENROAD) flow/scripts/route.tcl
 
-eco: route
+leaf_repair: route
+	$(STAGE) leaf_repair $(BACK_DIR) $(BACK_COMMON) $(BACK_CLOCK) -i flow/scripts/clock_wires.tcl -i flow/scripts/leaf_repair.tcl \
+	    -i $(BACK_DIR)/12_route.odb \
+	    -o $(BACK_DIR)/12_leaf_repair.odb -- $(BACK_OPENROAD) flow/scripts/leaf_repair.tcl
+
+eco: leaf_repair
 	$(STAGE) eco $(BACK_DIR) $(BACK_COMMON) $(BACK_CLOCK) -i flow/scripts/clock_wires.tcl -i flow/scripts/extract.tcl -i flow/scripts/eco.tcl \
 	    -i flow/scripts/vt_swap.tcl \
-	    -i $(BACK_DIR)/12_route.odb \
+	    -i $(BACK_DIR)/12_leaf_repair.odb \
 	    -o $(BACK_DIR)/13_eco.odb -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-eco
 
 final: eco
@@ -104,15 +109,15 @@ do-guides:
 # whose route fails is dropped, and the database before it is filled as it
 # is, with its misses left to sign-off.
 do-eco:
-	BACK_STAGE=12_route $(BACK_OPENROAD) flow/scripts/extract.tcl
-	if ECO_INPUT=12_route ECO_OUTPUT=13_eco_first ECO_FILL=0 $(BACK_OPENROAD) flow/scripts/eco.tcl; then \
+	BACK_STAGE=12_leaf_repair $(BACK_OPENROAD) flow/scripts/extract.tcl
+	if ECO_INPUT=12_leaf_repair ECO_OUTPUT=13_eco_first ECO_FILL=0 $(BACK_OPENROAD) flow/scripts/eco.tcl; then \
 	    BACK_STAGE=13_eco_first $(BACK_OPENROAD) flow/scripts/extract.tcl && \
 	    { ECO_INPUT=13_eco_first ECO_OUTPUT=13_eco ECO_FILL=1 $(BACK_OPENROAD) flow/scripts/eco.tcl || \
 	      { echo "eco: second round dropped, first round filled"; \
 	        ECO_INPUT=13_eco_first ECO_OUTPUT=13_eco ECO_FILL=1 ECO_REPAIR=0 $(BACK_OPENROAD) flow/scripts/eco.tcl; }; }; \
 	else \
 	    echo "eco: first round dropped, routed database filled"; \
-	    ECO_INPUT=12_route ECO_OUTPUT=13_eco ECO_FILL=1 ECO_REPAIR=0 $(BACK_OPENROAD) flow/scripts/eco.tcl; \
+	    ECO_INPUT=12_leaf_repair ECO_OUTPUT=13_eco ECO_FILL=1 ECO_REPAIR=0 $(BACK_OPENROAD) flow/scripts/eco.tcl; \
 	fi
 
 # The macros have no layout, so their cells may stay empty. The KLayout
