@@ -16,13 +16,12 @@ two copies, one per 200G line group. Its ports and behaviour are specified
 in the Grodno-TC interface specification, and its pipeline, floorplan and
 clock tree in the Grodno-TC implementation plan.
 
-The views for hand-off are those of release 1.3 (commit e6ed68b, run 28).
-On that run the block passes the sign-off command (SIGNOFF PASS, 27 checks
-passed), with setup +3.0 ps at SS and hold +8.3 ps at FF. The project's
-clock report fails at SS and at FF on one piece of leaf clock wire, 0.22 um
-on M6 in ``clknet_leaf_106_u_context.gclk``, where the Long-life grade
-keeps leaf wire on M2 to M5 (section 7.1). The block is therefore not
-signed off on run 28.
+The views for hand-off are those of release 1.3, built by run 28 (a clean
+checkout of commit e6ed68b) up to the route of every net and by run 28c
+(commit 69a2fbd, in run 28's build folder) from the leaf repair stage on.
+The block is signed off on that run: it passes the sign-off command
+(SIGNOFF PASS, 28 checks passed) and the project's clock report at SS and
+FF, with setup +3.0 ps at SS and hold +8.3 ps at FF.
 
 Its grid carries no straps on M6 and M7, only the 0.60 um landing pads of
 eight-row via stacks from the M5 straps to the M8 mesh, so the chip sees
@@ -42,9 +41,10 @@ FF. The figures nearest their tolerance are both at SS. The model gives the
 latest output change of ``out_data[4]`` 8.6 ps early against 9.4 ps, and
 the earliest change of ``out_data[148]`` 26.3 ps late against 30 ps.
 
-The figures of sections 2 to 11 are those of run 28. The tables of
+The figures of sections 2 to 11 are those of run 28c, whose views differ
+from run 28's only by the wire of one leaf net. The tables of
 sections 4, 5 and 6.2 are printed by ``scripts/integration_tables.py``
-from the abstract check's files and the Liberty models of run 28
+from the abstract check's files and the Liberty models of run 28c
 (``python3 scripts/integration_tables.py build/checks/abstract_check
 build/back/views`` after ``make abstract_check``).
 
@@ -72,7 +72,7 @@ Set-up     ``constraints/long_life.tcl``                     all         both   
 
 The SS corner is 0.63 V and 100 C, and the FF corner 0.77 V and 0 C. The
 ``views`` stage places a copy of both SDC files and of the set-up beside
-the Liberty models. The contents of the views in run 28 are as follows.
+the Liberty models. The contents of the views in run 28c are as follows.
 
 * The GDS is streamed from the final DEF with the kit's cell layouts. The
   cells of ``fakeregfile_128x64`` and ``fakeram7_128x64`` are empty,
@@ -120,7 +120,7 @@ polygon.
 Signal wiring stays on M7 and below, the pins use M4 to M7, and M8 and M9
 carry only power. The pins are given
 in the following table, which ``scripts/pin_table.tcl`` generates from the
-final database of run 28 (``openroad -exit -no_init
+final database of run 28c (``openroad -exit -no_init
 scripts/pin_table.tcl``). A position is the centre of the pin along its
 edge, y on the west, east and vertical notch edges and x on the others.
 
@@ -174,7 +174,7 @@ asynchronously at its pin and synchronized inside, so its clock must run
 while the reset is held.
 
 The insertion delay that the chip sees is given in the following table,
-from the flat timing of run 28 with the long-life derates. It is the
+from the flat timing of run 28c with the long-life derates. It is the
 arrival of the rising clock edge at the register clock pins, the macros
 aside, counted from the edge at the input of the driver that the SDC puts
 on the clock pin (BUFx8 on ``clk``, BUFx4 on ``pclk``). The mean is the
@@ -223,7 +223,7 @@ bounded from the pin to their synchronizer by one cycle of their own clock,
 without clock latency and without a hold check.
 
 What the block requires at its pins is given in the following table, from
-the flat timing of run 28 with the long-life derates. An input must arrive
+the flat timing of run 28c with the long-life derates. An input must arrive
 the setup figure before the capturing edge and hold for the hold figure
 after it. An output changes between the earliest and the latest
 clock-to-output figure after the launching edge. All figures include the
@@ -273,7 +273,7 @@ model's clock-to-output arcs like those of any cell, but it derates no setup
 or hold value. The ``views`` stage therefore moves each setup and hold
 value by what the long-life set-up adds to it, measured on the flat block,
 and leaves the clock-to-output tables without derates. It also gives VDD
-and VSS as supply pins. In run 28 it moved 1,912 setup and hold values
+and VSS as supply pins. In run 28c it moved 1,912 setup and hold values
 in the model of each corner.
 
 The model has the following limits, which the chip must allow for.
@@ -282,12 +282,12 @@ The model has the following limits, which the chip must allow for.
   The chip derates it by 0.95 for the earliest change, while the flat
   block's earliest change comes by a faster path and with its clock cells
   at 0.92, so the model gives the earliest change up to 26.33 ps late at SS
-  and 16.04 ps late at FF (run 28). The chip adds 30 ps of hold margin on
+  and 16.04 ps late at FF (run 28c). The chip adds 30 ps of hold margin on
   paths launched at the block's outputs, or times them with the flat
   netlist.
 * The arcs take a sharp edge at ``clk`` and ``pclk``. With the SDC's
   drivers the flat block's outputs are up to 8.64 ps later on ``clk`` and
-  9.45 ps later on ``pclk`` at SS (run 28).
+  9.45 ps later on ``pclk`` at SS (run 28c).
 * ``scan_en`` and ``scan_mode`` have no arcs, because they are constant in
   functional mode. Scan shift is timed with the flat netlist, its SPEF and
   ``constraints/scan_shift.sdc``.
@@ -331,7 +331,7 @@ uncertainty. The earliest clock-to-output is held to the 30 ps hold margin
 that the chip adds at the block's outputs (section 6.1). The reset pins are
 reported and not judged.
 
-The models of run 28 pass the check at SS and at FF. The results are
+The models of run 28c pass the check at SS and at FF. The results are
 given in the following table as the worst difference of each group in ps,
 positive where the model promises the chip more than the flat block gives.
 
@@ -396,8 +396,9 @@ kit's own transition limits stay in force beside those of the set-up.
 The clock routing of the Long-life grade (trunk nets on M6 and M7, leaf
 nets on M2 to M5) is made by the flow's clock routing and not by the
 script, where the kit's platform routes clocks on M4 to M7. It is
-measured by the project's clock report, which fails at SS and FF on run 28
-on the one piece of leaf wire on M6 given in section 1.
+measured by the project's clock report, which passes at SS and FF on run
+28c, with no trunk wire off M6 and M7 beyond pin access and no leaf wire
+above M5.
 
 7.2 Use at the chip
 -------------------
@@ -428,10 +429,10 @@ VDD at (15 + 40i, 15 + 40j) um and VSS offset by half a pitch in both axes.
 The bumps over the notch belong to the time-of-day unit. Each net has
 vertical M9 straps and horizontal M8 straps, 1.6 um wide on an 8 um pitch,
 and each M9 strap of a net passes under its bump sites. The sign-off's drop
-analysis of run 28 feeds VDD at 57 points and VSS at 39 points under the
+analysis of run 28c feeds VDD at 57 points and VSS at 39 points under the
 bumps.
 
-The static drop of run 28 is given in the following table. It was found
+The static drop of run 28c is given in the following table. It was found
 at the typical corner (0.7 V) on the workload run, 84.2 mW, with 2.5 mW
 added to each macro's Liberty power. The block's drop adds to the chip's,
 so the chip keeps its own share below what the block leaves of the 2%
@@ -453,7 +454,7 @@ at the worst point, over the macro ``u_context.u_carry_ram0.u_ram``.
 ======
 
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-12 hold 341 flip-flops and chains 13 to 15 hold 340 (run 28). Chain 7 starts
+12 hold 341 flip-flops and chains 13 to 15 hold 340 (run 28c). Chain 7 starts
 on the ``pclk`` flip-flops and passes to the ``clk`` flip-flops through the
 lockup latch ``scan_lockup_7``, so ``scan_in[7]`` is timed against
 ``pclk``. ``scan_out`` carries the last flip-flop of its chain in every
@@ -477,7 +478,7 @@ The chip must respect the following keep-outs.
   these layers over the block is limited to its own supply mesh on the
   same straps.
 * The notch belongs to the chip, and the block has no geometry in it on
-  any layer. The LEF of run 28 blocks none of it (section 2).
+  any layer. The LEF of run 28c blocks none of it (section 2).
 * Each pin is reached from outside the outline on its own layer, the
   time-of-day pins from within the notch.
 
@@ -489,16 +490,16 @@ is read at every corner with the macro derates of section 7. The following
 figures rest on it and are therefore estimates.
 
 * The block's internal slack, +3.0 ps setup at SS and +8.3 ps hold at FF
-  in run 28, which includes paths to and from the macros.
+  in run 28c, which includes paths to and from the macros.
 * The power of section 8, 55.0 mW of which is the macros' Liberty power
   and the 2.5 mW added to each, and the static drop computed from it.
 
-In the flat timing of run 28 at SS and at FF, the worst setup and hold
+In the flat timing of run 28c at SS and at FF, the worst setup and hold
 path of every port and transition neither starts nor ends at a macro nor
 passes through one, so the port figures of sections 5 and 6 do not rest on
 the macros. The abstract check's flat sessions list such paths in
 ``flat_slow_macros.tsv`` and ``flat_fast_macros.tsv``, and both lists are
-empty for run 28.
+empty for run 28c.
 
 12 Register changes
 ===================

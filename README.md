@@ -17,24 +17,21 @@ The picture is drawn by `make layout_png` from the final database of run
 takes the unit of the flops or macros nearest to it in the netlist. Clock
 tree cells are black, and the M8 and M9 straps are shown faintly.
 
-**Release 1.3 (commit e6ed68b, run 28) is built and checked, but not
-signed off.** The sign-off command passes (`SIGNOFF PASS grodno_tc: 27
-passed`, with its figures recorded in `runs/signoff.csv`), and so does
-every own check but the clock-layer report, which fails at SS and FF on
-one piece of leaf clock wire, 0.22 um on M6 in
-`clknet_leaf_106_u_context.gclk`, where the long-life grade keeps leaf
-nets on M2 to M5. The requirements count the block done only when
-sign-off passes and that report is clean. Setup is +3.0 ps and hold +8.3
-ps, routing, DRC and LVS are clean, and every clock pin is within 50 ps.
-Release 1.1 remains the last release signed off, but it carries the two
-faults below.
+**Release 1.3 (commit 69a2fbd, runs 28 and 28c) is the latest release,
+and the block is signed off on it:** the sign-off command passes
+(`SIGNOFF PASS grodno_tc: 28 passed`, the record of its figures
+included), and so does every own check, the clock-layer report at SS and
+FF included (no clock wire off its layers beyond pin access, worst clock
+pin 41.6 ps at SS and 35.3 ps at FF against 50 ps), with clean routing,
+DRC and LVS, setup +3.0 ps and hold +8.3 ps. One requirement is not met
+for one class of frame, as the table of targets states.
 
 | Release | Commit | Run | Sign-off command | Clock report | Signed off |
 |---|---|---|---|---|---|
 | 1.0 | 23fbac8 | 13 | SIGNOFF PASS, 28 passed | fails at SS and FF | no |
 | 1.1 | bc12c87 | 22, and 24 and 26 from an empty build folder | SIGNOFF PASS, 28 passed | passes at SS and FF | yes, withdrawn |
 | 1.2 (revision, ECO on 1.1) | 6084dd8 | 26 | SIGNOFF OPEN, 28 passed, `equiv` open on its tool row | passes at SS and FF | no, withdrawn |
-| 1.3 | e6ed68b | 28 | SIGNOFF PASS, 27 passed (record written) | fails at SS and FF (one leaf piece on M6) | no |
+| 1.3 | 69a2fbd | 28 (to the route) and 28c | SIGNOFF PASS, 28 passed | passes at SS and FF | yes |
 
 Release 1.3 holds the function of revision 1.2 (the EVENT_EN register and
 ID 0x4754_0101, Grodno-TC interface specification, section 5.5), built
@@ -59,46 +56,54 @@ laid out anew, so its ECO stages (`flow/eco1.mk`, `flow/scripts/eco1_*.tcl`,
 `signoff/grodno_tc_eco1.toml`) stay in the tree but are no longer part of
 the build or CI. They run at commit ebcd366, on release 1.1's sources.
 
-How run 28 was built: `SIGNOFF_RECORD=1 make signoff` in a clean
-checkout of commit e6ed68b with an empty build folder, at eight threads.
-Before the sign-off began the checkout was brought to commit d5c6f99,
-which changes only the testbench, an input of no flow stage, so the
-command's function groups ran the testbench of d5c6f99. The stages took
-3 h 5 min from synthesis to views (Grodno-TC runs, section 2, run 28;
-`runs/run28_signoff.txt`).
+How release 1.3 was built: run 28 was `SIGNOFF_RECORD=1 make signoff` in
+a clean checkout of commit e6ed68b with an empty build folder, at eight
+threads. Its sign-off passed (27 checks, with its figures written to
+`runs/signoff.csv`), but the clock-layer report failed on one 0.22 um
+piece of leaf clock wire on M6. Commit 69a2fbd adds the leaf repair stage
+after the route of every net (Grodno-TC implementation plan, section 6.5).
+Run 28c is `make signoff` at 69a2fbd in run 28's build folder: every stage
+up to the route was up to date by its inputs' content, and the leaf
+repair, ECO, final, GDS and views stages ran, then every check. The leaf
+net was routed again on M2 to M5, and every figure of the sign-off
+command equals run 28's. A clean checkout of 69a2fbd has not been built
+end to end, but it holds the same inputs for every stage up to the route
+as e6ed68b (Grodno-TC runs, section 2, runs 28 and 28c;
+`runs/run28c_signoff.txt`).
 
 ## Targets and results
 
-Every figure below is release 1.3's, from run 28 at commit e6ed68b (the
-sign-off's function groups with the testbench of d5c6f99).
+Every figure below is release 1.3's, from run 28c (the function groups
+with the testbench of d5c6f99). Where run 28's figure is the same, the
+run column names both.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS/TT/FF, long-life derates | 0 ps or more | +3.0 ps, func at SS, loop B (`u_context.s8_regen_forward` to `u_crc_regen.s9_end_partial[24]`; five worst paths a section in `runs/run28_worst_paths.txt`) | run 28, sign-off |
-| Hold, every mode and corner | 0 ps or more | +8.3 ps at FF (`u_rewrite.s7_error` to `u_crc_regen.s8_error`, both modes) | run 28, sign-off |
-| Throughput | 272 Gb/s | 272.05 Gb/s | run 28, sign-off bench |
-| Input-to-output latency | at most 12 cycles, fixed | 11 cycles in every run | run 28, sign-off bench |
-| correctionField gains egress minus ingress; FCS stomped only when the check failed | every event frame | **not met** for one class of frame: a changed two-tag L2 event frame whose word 1 is presented three or more cycles after its SOP word, and whose correction differs from correction plus residence in its top 16 bits (it crosses a multiple of 2^32 ns, as every correction from −*R* to −1 ns does), is stomped (FCS table row 5). With word 1 one or two cycles after the SOP word, such a frame gets its correction and a good FCS | run 28, sign-off bench (`top_bytes`); Grodno-TC interface specification, sections 4.3 and 4.4 |
-| Max transition, data | 75 ps | 72.8 ps at SS (`out_data[4]`), 63.7 ps at FF | run 28, sign-off and clock report |
-| Max transition, clock, every corner | 50 ps | 41.6 ps at SS (`clkbuf_macro_u_context_u_regen_ram_u_ram_wclk15152/A`) and 35.3 ps at FF (`clkbuf_leaf_114_u_context.gclk/A`) | run 28, clock report |
-| Clock slew at registers (TT) | 50 ps | 25.4 ps | run 28, sign-off |
-| Port registers near the mean arrival | 47 ps (5% of the period) | 33.0 ps at SS (`u_crc_regen.out_error`; the ECO stage's own measure read 27.9 ps) | run 28, sign-off |
-| Register clock arrival spread | reported | 119.5 ps at SS (261.4 to 380.8 ps), 72.1 ps at FF | run 28, clock report |
-| Clock trunk on M6/M7 only, leaves on M2 to M5 | no wire off its layers | **fails**: no trunk wire off its layers, one leaf piece of 0.22 um on M6 (`clknet_leaf_106_u_context.gclk`) | run 28, clock report at SS and FF |
-| SLVT share | at most 35% of cells | 5.4% | run 28, ECO stage report and target check |
-| Die area (outline at RTL freeze) | at most 19,853 um2 | 19,852 um2 (199.26 x 99.63 um, notched) | run 28, sign-off |
-| Starting utilization | 46% | 46.2% (49.1% after placement) | run 28, target check |
-| Scan chains | 16, within 5% | 16 of 340 to 341 flops, spread 0.3%; all shift on the routed netlist | run 28, target check and scan flush |
-| Static IR drop per rail | 2% at 2.5 mW a macro | 1.78% on VDD (12.5 mV) and 1.28% on VSS | run 28, sign-off |
+| Setup, every mode, SS/TT/FF, long-life derates | 0 ps or more | +3.0 ps, func at SS, loop B (`u_context.s8_regen_forward` to `u_crc_regen.s9_end_partial[24]`; five worst paths a section in `runs/run28_worst_paths.txt`) | runs 28 and 28c, sign-off |
+| Hold, every mode and corner | 0 ps or more | +8.3 ps at FF (`u_rewrite.s7_error` to `u_crc_regen.s8_error`, both modes) | runs 28 and 28c, sign-off |
+| Throughput | 272 Gb/s | 272.05 Gb/s | runs 28 and 28c, sign-off bench |
+| Input-to-output latency | at most 12 cycles, fixed | 11 cycles in every run | runs 28 and 28c, sign-off bench |
+| correctionField gains egress minus ingress; FCS stomped only when the check failed | every event frame | **not met** for one class of frame: a changed two-tag L2 event frame whose word 1 is presented three or more cycles after its SOP word, and whose correction differs from correction plus residence in its top 16 bits (it crosses a multiple of 2^32 ns, as every correction from −*R* to −1 ns does), is stomped (FCS table row 5). With word 1 one or two cycles after the SOP word, such a frame gets its correction and a good FCS | runs 28 and 28c, sign-off bench (`top_bytes`); Grodno-TC interface specification, sections 4.3 and 4.4 |
+| Max transition, data | 75 ps | 72.8 ps at SS (`out_data[4]`), 63.7 ps at FF | runs 28 and 28c, sign-off and clock report |
+| Max transition, clock, every corner | 50 ps | 41.6 ps at SS (`clkbuf_macro_u_context_u_regen_ram_u_ram_wclk15152/A`) and 35.3 ps at FF (`clkbuf_leaf_114_u_context.gclk/A`) | runs 28 and 28c, clock report |
+| Clock slew at registers (TT) | 50 ps | 25.4 ps | runs 28 and 28c, sign-off |
+| Port registers near the mean arrival | 47 ps (5% of the period) | 33.0 ps at SS (`u_crc_regen.out_error`; the ECO stage's own measure read 27.9 ps) | runs 28 and 28c, sign-off |
+| Register clock arrival spread | reported | 119.5 ps at SS (261.4 to 380.8 ps), 72.1 ps at FF | runs 28 and 28c, clock report |
+| Clock trunk on M6/M7 only, leaves on M2 to M5 | no wire off its layers | none off its layers at SS and FF: 323.3 of 6,112.6 um of trunk wire on M2 to M5, all within 1 um of a pin of its net, and no leaf wire above M5 (run 28 had one leaf piece of 0.22 um on M6, which the leaf repair stage routed again) | run 28c, clock report |
+| SLVT share | at most 35% of cells | 5.4% | runs 28 and 28c, ECO stage report and target check |
+| Die area (outline at RTL freeze) | at most 19,853 um2 | 19,852 um2 (199.26 x 99.63 um, notched) | runs 28 and 28c, sign-off |
+| Starting utilization | 46% | 46.2% (49.1% after placement) | runs 28 and 28c, target check |
+| Scan chains | 16, within 5% | 16 of 340 to 341 flops, spread 0.3%; all shift on the routed netlist | runs 28 and 28c, target check and scan flush |
+| Static IR drop per rail | 2% at 2.5 mW a macro | 1.78% on VDD (12.5 mV) and 1.28% on VSS | runs 28 and 28c, sign-off |
 | Header carry (24 to 48 bytes) | set at the first synthesis | 24 bytes, eight macros (review finding R15) | run 1 |
-| Instances (specification: about 48,000) | estimate; synthesized cells at most 1.5 times the locked 96,000 | 33,193 synthesized; 46,508 logic cells, 526 tie cells, eight macros and 243,073 tap and filler cells in the final netlist | run 28, sign-off and `scripts/instance_count.tcl` |
-| DRC, LVS, routing | clean | clean | run 28, sign-off |
-| Coverage, mutants | 90%; 85% and 70% | 531 of 531 lines and 152 of 152 branches; 30 of 30 over all modules and 19 of 20 control mutants (survivor 105, caught by the own gate-activity check) | run 28, sign-off |
-| Clock-gate activity (own check) | no gate open with its enable terms low | pass, 12 runs | run 28, `scripts/gate_activity.sh` |
-| Four-state reset (own check) | no unknown control output | pass | run 28, `scripts/reset_x.sh` |
-| Equivalence, RTL match, gate simulation | pass | pass | run 28, sign-off |
-| Liberty abstract against flat timing | within the tolerances of the integration notes | pass at SS and FF (nearest its limit: latest output change 8.64 ps against 9.41 ps at SS, `out_data[4]`; earliest output change 26.3 ps late against 30 ps, `out_data[148]`) | run 28's views, `make abstract_check` |
-| Power on the workload | reported | 84.2 mW | run 28, sign-off |
+| Instances (specification: about 48,000) | estimate; synthesized cells at most 1.5 times the locked 96,000 | 33,193 synthesized; 46,508 logic cells, 526 tie cells, eight macros and 243,073 tap and filler cells in the final netlist | runs 28 and 28c, sign-off and `scripts/instance_count.tcl` |
+| DRC, LVS, routing | clean | clean | runs 28 and 28c, sign-off |
+| Coverage, mutants | 90%; 85% and 70% | 531 of 531 lines and 152 of 152 branches; 30 of 30 over all modules and 19 of 20 control mutants (survivor 105, caught by the own gate-activity check) | runs 28 and 28c, sign-off |
+| Clock-gate activity (own check) | no gate open with its enable terms low | pass, 12 runs | runs 28 and 28c, `scripts/gate_activity.sh` |
+| Four-state reset (own check) | no unknown control output | pass | runs 28 and 28c, `scripts/reset_x.sh` |
+| Equivalence, RTL match, gate simulation | pass | pass | runs 28 and 28c, sign-off |
+| Liberty abstract against flat timing | within the tolerances of the integration notes | pass at SS and FF (nearest its limit: latest output change 8.64 ps against 9.41 ps at SS, `out_data[4]`; earliest output change 26.3 ps late against 30 ps, `out_data[148]`) | runs 28 and 28c (the same files from both runs' views), `make abstract_check` |
+| Power on the workload | reported | 84.2 mW | runs 28 and 28c, sign-off |
 
 The RTL was frozen at commit c2a96fc (the 24-byte carry). Three changes
 followed: commit a384297 samples CORR_EN at a frame's SOP word (review
@@ -109,15 +114,14 @@ finding R18), and release 1.3 adds EVENT_EN and the two corrections above
 
 | Item | State |
 |---|---|
-| `clock_layers` (own check) | Fails at SS and FF on run 28: one 0.22 um piece of leaf clock wire on M6 in `clknet_leaf_106_u_context.gclk`, left there by the route of every net, since no stage routes a leaf net again as the trunk repair does for trunk nets. A trial stage (run 28b) routed the net again alone on M2 to M5 with no violation, but the router dropped the wires of every net set aside as special, so it was not committed; holding the other nets as FIXED wires is the next attempt (Grodno-TC runs, section 2, run 28b). Listed in `signoff/pending`. Release 1.3 is not signed off until it is clean |
-| `clock_transition` (tool) | Tried again on run 28 with the command's version 1.6d: `clocks` judged the 5,454 register clock pins at TT only (worst 25.4 ps), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and finds 41.6 ps at SS and 35.3 ps at FF on run 28 |
+| `clock_transition` (tool) | Tried again on runs 28 and 28c with the command's version 1.6d: `clocks` judged the 5,454 register clock pins at TT only (worst 25.4 ps), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and finds 41.6 ps at SS and 35.3 ps at FF on run 28c |
 | Two-tag L2 frames with a late word 1 | Requirement not met, listed in the table of targets: the top correction bytes leave in word 0 before a late word 1 is seen, and no design within the fixed latency of at most 12 cycles can wait for a word that the interface lets arrive any number of cycles later |
 | Kept transfer followed by a new setup phase | A master that follows a transfer kept selected through `presetn` with a new setup phase without dropping `apb_psel` gets an error for the new transfer too (Grodno-TC interface specification, section 6.2). It was simulated once outside the testbench, and no bench run checks it |
-| Flavour swaps and flop-driven slew misses | The flavour-swap procedure of the ECO stage (`flow/scripts/vt_swap.tcl`) stops on a slew miss whose driver is a flop, since it looks the driver up by its timing name (run 25c). Run 28 reached its ECO stage with no slew miss, so the procedure did not run |
-| ECO repair round and the clock wires | Runs 19, 22, 24 and 28 needed none. Written as FIXED while the round's router runs, the clock wires were left as they were in trial 19g; no sign-off run has taken this round yet |
+| Flavour swaps and flop-driven slew misses | The flavour-swap procedure of the ECO stage (`flow/scripts/vt_swap.tcl`) stops on a slew miss whose driver is a flop, since it looks the driver up by its timing name (run 25c). Runs 28 and 28c reached their ECO stage with no slew miss, so the procedure did not run |
+| ECO repair round and the clock wires | Runs 19, 22, 24, 28 and 28c needed none. Written as FIXED while the round's router runs, the clock wires were left as they were in trial 19g; no sign-off run has taken this round yet |
 | Duplicated code | `flow/scripts/trunks.tcl` and `flow/scripts/trunk_repair.tcl` each read the nets named in a detailed-route marker report with the same few lines; the revision 1.2 ECO's `eco1_route.tcl` repeats the wire walk of `clock_wire_shapes`, and `eco1_repair.tcl` the flavour-swap sequence of `eco.tcl`. They are left so, since those ECO scripts no longer run in the build |
 
-Known weaknesses: setup margins are small (+3.0 ps on run 28 on loop B,
+Known weaknesses: setup margins are small (+3.0 ps on runs 28 and 28c on loop B,
 +5.8 ps at `u_crc_check.s3_data_term[27]`); hold at FF is +8.3 ps; the
 latest output change of the abstract (8.64 ps against 9.41 ps at SS) and
 its earliest output change (26.3 ps against 30 ps) have little margin;
@@ -128,7 +132,9 @@ notes, section 8); `make grid_drop` reads about 1.4 times the sign-off's
 drop and judges no grid; the `waits` run reaches the 255th wait cycle only
 through the present clock phases, and its own check fails the run if the
 sweep stops straddling the limit; the trunk repair stage reroutes a trunk
-net that strays, but no stage reroutes a leaf net, which run 28 shows;
+net that strays, and the leaf repair stage a leaf net, but the leaf
+repair's detailed route covers the whole die with every other net held
+(38 min on run 28c) and has run on one database only;
 the command's mutant draw leaves control survivor 105, a clock-gate
 enable term that no port shows, which the own gate-activity check
 catches (Grodno-TC verification report, section 3); the APB bridge
@@ -139,7 +145,7 @@ handshake flags clear (Grodno-TC implementation plan, section 5).
 
 The command's own notes limit its checks. DRC ran on 40 of the die's 200
 windows (another `--seed` draws others), and the markers of the rules that
-stock blocks also break were not judged (26,117 markers in 14 rules on run 28). LVS
+stock blocks also break were not judged (26,117 markers in 14 rules on runs 28 and 28c). LVS
 traces metal and vias from the GDS to the pins and extracts no device.
 The macros are black boxes taken as their LEF pins. Equivalence is not a
 full proof: in the `rtl` check 32 of 17,790 compare points (`u_crc_check.s3_data_term` bits) rest on 20,000 random cycles, the design is compared with scan_en and
