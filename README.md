@@ -10,10 +10,10 @@ every frame that arrives bad. The block is one flat hardened partition,
 `grodno_tc`, on ASAP7 at the SS corner (0.63 V, 100 C) under the long-life
 set-up.
 
-![Run 28 layout: standard cells coloured by unit, SRAM macros and the notched outline](runs/grodno_tc_layout.png)
+![Run 28c layout: standard cells coloured by unit, SRAM macros and the notched outline](runs/grodno_tc_layout.png)
 
 The picture is drawn by `make layout_png` from the final database of run
-28. Flops are coloured by the unit in their names, and every other cell
+28c. Flops are coloured by the unit in their names, and every other cell
 takes the unit of the flops or macros nearest to it in the netlist. Clock
 tree cells are black, and the M8 and M9 straps are shown faintly.
 
