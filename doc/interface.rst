@@ -179,7 +179,7 @@ In the rewrite word of a changed frame:
 * the nanosecond field *C* becomes (*C* + *R*) mod 2^48, where the low 48
   bits of *R* are added. For L2 with two tags, bytes 30 and 31 lie in word
   0 and are written there only when word 1, the rewrite word, is presented
-  one or two cycles after the SOP word. Otherwise they leave with their
+  one to four cycles after the SOP word. Otherwise they leave with their
   input value and only bytes 32 to 35 are written.
 * for IPv4, the UDP checksum becomes zero.
 
@@ -214,7 +214,7 @@ Row   Frame                                              FCS bytes in the EOP wo
 2     unchanged, input FCS bad                           bytes of NOT FCS(in[0 .. N−1])
 3     changed, *N* < *Np*                                not specified (stomped)
 4     changed, input FCS bad                             bytes of NOT FCS(out[0 .. N−1])
-5     changed, L2 with two tags, word 1 presented three  bytes of NOT FCS(out[0 .. N−1])
+5     changed, L2 with two tags, word 1 presented five   bytes of NOT FCS(out[0 .. N−1])
       or more cycles after the SOP word, and *C* + *R*
       differs from *C* in its top 16 bits
 6     changed, *N* > *Np*, and an FCS byte lies in the   bytes of NOT FCS(out[0 .. N−1])
