@@ -37,11 +37,12 @@ R3    A 60-byte Sync tagged by a bridge (64       serious   The regenerate state
       data bytes, pad at 62 and 63) was stomped             end. Early bytes that turn out to be pad are part
       at its EOP.                                           of the change pattern.
 R4    A negative correction with two L2 tags      serious   Word 0 takes bytes 30 and 31 of the new correction  bench run ``special``
-      carries into bytes that have already                  when the rewrite word follows within two cycles,
-      left.                                                 from the rewrite word in S6 or S5. A later rewrite
-                                                            word cannot be waited for within the fixed
-                                                            latency, so such a frame is stomped and counted,
-                                                            and the README lists it as a requirement not met.
+      carries into bytes that have already                  when the rewrite word follows within four cycles,
+      left.                                                 from the rewrite word in S6 while word 0 is in S7
+                                                            to S10. A later rewrite word cannot be waited for
+                                                            within the fixed latency, so such a frame is
+                                                            stomped and counted, and the README lists it as a
+                                                            requirement not met.
 R5    A core reset while an APB write waits       serious   Each domain's reset state is synchronized into      bench runs ``core_reset``,
       completes the write without an error, or              the other, and the bridge answers with an error.    ``apb_reset``
       replays it after the reset.                           A reset clears the request flag only once the

@@ -34,9 +34,9 @@ S3     Loop A: word index, check-CRC state, carry merge. Group A write.
 S4     Window of carry and word, header decode. Time-of-day difference.
        Group R read.
 S5     Residence sum, group R write. Frame decision, predicted end.
-S6     Correction add.
-S7     Byte-lane insertion of correction and checksum, and of the top
-       correction bytes of two-tag L2 into word 0. Delta data term,
+S6     Correction add. Search of S7 to S10 for word 0 of a two-tag L2
+       frame.
+S7     Byte-lane insertion of correction and checksum. Delta data term,
        advanced to the predicted end. Group B read.
 S8     Loop B: regenerate state and frame flags. Group B write.
 S9     EOP advance of the regenerate and check states.
@@ -116,15 +116,20 @@ start over the data, and the correct FCS of the outgoing frame is *c* XOR
 
 The change pattern is nonzero only in the rewrite word, in bytes written
 early and, for L2 with two tags, in bytes 30 and 31 of word 0, so loop B
-holds no data term. Word 0 of such a frame takes bytes 30 and 31 of the new
-correction in S7 when the channel's next word, its rewrite word, is in S6
-(from that word's correction add) or in S5 (from a second adder on its
-correction and word 0's residence). The rewrite word then carries the
-change of those bytes into D(delta) through one more matrix, Adv\ :sub:`32`
-of their register, and is not stomped for them. A rewrite word three or
-more cycles behind finds the bytes gone, and a change in them stomps the
-frame. Within the fixed latency no rewrite word can be waited for. It keeps *Y*, the delta register
-pre-advanced by *q* = *Np* mod 32 bytes:
+holds no data term. When the rewrite word of such a frame is in S6, its
+correction add gives the new bytes 30 and 31, and word 0 is the nearest word
+of the channel in S7 to S10. The change of the two bytes is XORed into word
+0 as it enters S8, S9, S10 or the egress registers, so a rewrite word up to
+four cycles behind word 0 is served. The rewrite word then carries the
+change into D(delta) through one more matrix, Adv\ :sub:`32` of their
+register, and is not stomped for them. A rewrite word five or more cycles
+behind is still ahead of its correction add when word 0 leaves S10, and a
+change in the bytes stomps the frame. Because the interface lets word 1
+arrive any number of cycles after word 0, no fixed latency serves every
+such frame.
+
+Loop B keeps *Y*, the delta register pre-advanced by *q* = *Np* mod 32
+bytes:
 
 * before the rewrite word *Y* is zero;
 * the rewrite word sets *Y* = Adv\ :sub:`q`\ (D(delta)), computed from the

@@ -5,7 +5,7 @@
 # the content of its inputs has changed. Stages read and write build/back.
 
 BACK_DIR      := build/back
-BACK_THREADS  ?= 8
+BACK_THREADS  ?= 12
 BACK_OPENROAD := env BACK_DIR=$(BACK_DIR) BACK_THREADS=$(BACK_THREADS) \
                  openroad -exit -no_init -threads $(BACK_THREADS)
 BACK_COMMON   := -i flow/scripts/back_setup.tcl -i constraints/func.sdc -i constraints/long_life.tcl

@@ -156,6 +156,12 @@ module grodno_tc
   logic                   s9_good;
   logic [31:0]            s9_check_term;
 
+  logic                   s10_valid;
+  logic [6:0]             s10_channel;
+  logic [15:0]            s8_top_patch;
+  logic [15:0]            s9_top_patch;
+  logic [15:0]            s10_top_patch;
+
   assign scan_out = '0;
 
   // ===========================================================================
@@ -427,7 +433,12 @@ module grodno_tc
     .s5_predicted_end (s5_predicted_end),
     .s5_data_length   (s5_data_length),
     .s6_residence     (s6_residence),
-    .s7_residence     (s7_residence),
+    .s8_valid         (s8_valid),
+    .s8_channel       (s8_channel),
+    .s9_valid         (s9_valid),
+    .s9_channel       (s9_channel),
+    .s10_valid        (s10_valid),
+    .s10_channel      (s10_channel),
     .s6_valid         (s6_valid),
     .s6_channel       (s6_channel),
     .s6_sop           (s6_sop),
@@ -443,7 +454,10 @@ module grodno_tc
     .s7_predicted_end (s7_predicted_end),
     .s7_data_length   (s7_data_length),
     .s7_out_data      (s7_out_data),
-    .s7_delta_term    (s7_delta_term)
+    .s7_delta_term    (s7_delta_term),
+    .s8_top_patch     (s8_top_patch),
+    .s9_top_patch     (s9_top_patch),
+    .s10_top_patch    (s10_top_patch)
   );
 
   gtc_crc_regen u_crc_regen (
@@ -463,6 +477,9 @@ module grodno_tc
     .s7_data_length   (s7_data_length),
     .s7_out_data      (s7_out_data),
     .s7_delta_term    (s7_delta_term),
+    .s8_top_patch     (s8_top_patch),
+    .s9_top_patch     (s9_top_patch),
+    .s10_top_patch    (s10_top_patch),
     .s8_regen_context (s8_regen_context),
     .s8_regen_forward (s8_regen_forward),
     .s9_good          (s9_good),
@@ -471,6 +488,8 @@ module grodno_tc
     .s8_channel       (s8_channel),
     .s9_valid         (s9_valid),
     .s9_channel       (s9_channel),
+    .s10_valid        (s10_valid),
+    .s10_channel      (s10_channel),
     .s9_regen_state   (s9_regen_state),
     .ev_valid         (ev_valid),
     .ev_channel       (ev_channel),

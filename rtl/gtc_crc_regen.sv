@@ -20,6 +20,9 @@ module gtc_crc_regen
   input  logic [LENGTH_BITS-1:0] s7_data_length,
   input  logic [255:0]           s7_out_data,
   input  logic [31:0]            s7_delta_term,
+  input  logic [15:0]            s8_top_patch,
+  input  logic [15:0]            s9_top_patch,
+  input  logic [15:0]            s10_top_patch,
   input  regen_state_t           s8_regen_context,
   input  logic                   s8_regen_forward,
   input  logic                   s9_good,
@@ -28,6 +31,8 @@ module gtc_crc_regen
   output logic [6:0]             s8_channel,
   output logic                   s9_valid,
   output logic [6:0]             s9_channel,
+  output logic                   s10_valid,
+  output logic [6:0]             s10_channel,
   output regen_state_t           s9_regen_state,
   output logic                   ev_valid,
   output logic [6:0]             ev_channel,
@@ -83,8 +88,6 @@ module gtc_crc_regen
   logic [31:0]            frame_term;
   logic                   stomp;
   logic [31:0]            fcs_patch;
-  logic                   s10_valid;
-  logic [6:0]             s10_channel;
   logic                   s10_sop;
   logic                   s10_eop;
   logic [4:0]             s10_empty;
@@ -200,7 +203,7 @@ module gtc_crc_regen
     s9_eop           <= s8_eop;
     s9_empty         <= s8_empty;
     s9_error         <= s8_error;
-    s9_data          <= s8_data;
+    s9_data          <= s8_data ^ {240'h0, s8_top_patch};
     s9_entering_term <= entering.delta_state;
     s9_end_partial   <= end_options[end_shift[5:3]];
     s9_end_step      <= end_shift[2:0];
@@ -234,7 +237,7 @@ module gtc_crc_regen
     s10_eop          <= s9_eop;
     s10_empty        <= s9_empty;
     s10_error        <= s9_error;
-    s10_data         <= s9_data;
+    s10_data         <= s9_data ^ {240'h0, s9_top_patch};
     s10_patch        <= s9_early ? s9_entering_term : fcs_patch;
     s10_patch_start  <= s9_early ? {1'b0, s9_early_lane} + 6'd3 : 6'd31 - {1'b0, s9_empty};
     s10_patch_enable <= s9_early | s9_eop;
@@ -247,7 +250,7 @@ module gtc_crc_regen
   // ===========================================================================
   // Byte k of the patch goes to lane start + k - 3; lanes before 0 have left.
   always_comb begin
-    patched_data = s10_data;
+    patched_data = s10_data ^ {240'h0, s10_top_patch};
     for (int lane = 0; lane < WORD_BYTES; lane++)
       for (int k = 0; k < 4; k++)
         patched_data[255 - 8 * lane -: 8] = patched_data[255 - 8 * lane -: 8]

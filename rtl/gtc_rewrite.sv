@@ -21,7 +21,12 @@ module gtc_rewrite
   input  logic [LENGTH_BITS-1:0] s5_predicted_end,
   input  logic [LENGTH_BITS-1:0] s5_data_length,
   input  logic [NS_BITS-1:0]     s6_residence,
-  input  logic [NS_BITS-1:0]     s7_residence,
+  input  logic                   s8_valid,
+  input  logic [6:0]             s8_channel,
+  input  logic                   s9_valid,
+  input  logic [6:0]             s9_channel,
+  input  logic                   s10_valid,
+  input  logic [6:0]             s10_channel,
   output logic                   s6_valid,
   output logic [6:0]             s6_channel,
   output logic                   s6_sop,
@@ -37,7 +42,10 @@ module gtc_rewrite
   output logic [LENGTH_BITS-1:0] s7_predicted_end,
   output logic [LENGTH_BITS-1:0] s7_data_length,
   output logic [255:0]           s7_out_data,
-  output logic [31:0]            s7_delta_term
+  output logic [31:0]            s7_delta_term,
+  output logic [15:0]            s8_top_patch,
+  output logic [15:0]            s9_top_patch,
+  output logic [15:0]            s10_top_patch
 );
 
 
@@ -104,18 +112,15 @@ module gtc_rewrite
   logic [LENGTH_BITS-1:0] s6_predicted_end;
   logic [LENGTH_BITS-1:0] s6_data_length;
   logic [NS_BITS-1:0]     new_correction;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [NS_BITS-1:0]     ahead_correction;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic                   same_s6;
-  logic                   same_s5;
-  logic                   top_from_s6;
-  logic                   top_from_s5;
+  logic                   top_request;
+  logic [15:0]            top_flip;
+  logic                   same_s7;
+  logic                   same_s8;
+  logic                   same_s9;
+  logic                   same_s10;
+  logic [3:0]             word0_at;
   logic                   top_written;
-  logic [15:0]            top_value;
-  logic [255:0]           top_mask;
-  logic                   s6_top_mark;
-  logic                   row_top_written;
+  logic [15:0]            s7_top_patch;
   logic [15:0]            s7_top_delta;
   logic [31:0]            term_top;
   logic [255:0]           s7_data;
@@ -178,27 +183,29 @@ module gtc_rewrite
   // Top nanosecond bytes of two-tag L2
   // ===========================================================================
   // With two tags in L2, bytes 30 and 31 of the correction leave in word 0 and
-  // the low 32 bits come in word 1. While word 0 is in S7, the channel's next
-  // word is looked for in S6 and then in S5; if it is the frame's rewrite
-  // word, word 0 takes the new top bytes from that word's correction and the
-  // residence. The rewrite word then adds their change to its delta term. A
-  // rewrite word two or more cycles further behind finds the top bytes gone,
-  // and a change in them is flagged for a stomp.
-  assign same_s6     = s6_valid & (s6_channel == s7_channel);
-  assign same_s5     = s5_valid & (s5_channel == s7_channel);
-  assign top_from_s6 = s7_valid & s7_sop & same_s6 & s6_change & s6_kind[KIND_L2_2];
-  assign top_from_s5 = s7_valid & s7_sop & ~same_s6 & same_s5 & s5_change & s5_kind[KIND_L2_2];
-  assign top_written = top_from_s6 | top_from_s5;
+  // the low 32 bits come in word 1, the rewrite word. While the rewrite word is
+  // in S6, word 0 is the nearest word of its channel in S7 to S10, and its top
+  // bytes are flipped there to those of the new correction. The rewrite word
+  // then adds their change to its delta term. Once word 0 has left S10, a
+  // change in the top bytes is flagged for a stomp.
+  assign top_request = s6_valid & s6_change & s6_kind[KIND_L2_2];
+  assign top_flip    = {16{top_request}} & (new_correction[47:32] ^ s6_correction[47:32]);
 
-  assign ahead_correction = prefix_sum(s5_correction, s7_residence);
-  assign top_value        = top_from_s6 ? new_correction[47:32] : ahead_correction[47:32];
+  assign same_s7  = s7_valid & (s7_channel == s6_channel);
+  assign same_s8  = s8_valid & (s8_channel == s6_channel);
+  assign same_s9  = s9_valid & (s9_channel == s6_channel);
+  assign same_s10 = s10_valid & (s10_channel == s6_channel);
 
-  // Marks the rewrite word that word 0 found in S5 once it reaches S6
-  always_ff @(posedge gclk) begin
-    s6_top_mark <= top_from_s5;
-  end
+  assign word0_at[0] = same_s7;
+  assign word0_at[1] = ~same_s7 & same_s8;
+  assign word0_at[2] = ~same_s7 & ~same_s8 & same_s9;
+  assign word0_at[3] = ~same_s7 & ~same_s8 & ~same_s9 & same_s10;
+  assign top_written = top_request & (|word0_at);
 
-  assign row_top_written = top_from_s6 | s6_top_mark;
+  assign s7_top_patch  = {16{word0_at[0]}} & top_flip;
+  assign s8_top_patch  = {16{word0_at[1]}} & top_flip;
+  assign s9_top_patch  = {16{word0_at[2]}} & top_flip;
+  assign s10_top_patch = {16{word0_at[3]}} & top_flip;
 
   // ===========================================================================
   // S7 registers and insertion
@@ -217,8 +224,8 @@ module gtc_rewrite
     s7_data_length    <= s6_data_length;
     s7_new_correction <= new_correction;
     s7_changed_bits   <= new_correction ^ s6_correction;
-    s7_top_moved      <= s6_kind[KIND_L2_2] & ~row_top_written & (new_correction[47:32] != s6_correction[47:32]);
-    s7_top_delta      <= {16{s6_kind[KIND_L2_2] & row_top_written}} & (new_correction[47:32] ^ s6_correction[47:32]);
+    s7_top_moved      <= s6_kind[KIND_L2_2] & ~top_written & (new_correction[47:32] != s6_correction[47:32]);
+    s7_top_delta      <= {16{top_written}} & top_flip;
   end
 
   for (genvar k = 0; k < KINDS; k++) begin : g_kind
@@ -241,8 +248,7 @@ module gtc_rewrite
   end
 
   assign delta       = insert_mask & (insert_value ^ s7_data);
-  assign top_mask    = {256{top_written}} & lane_mask(30, 2);
-  assign s7_out_data = (s7_data ^ delta) & ~top_mask | top_mask & place({32'h0, top_value}, 30, 2);
+  assign s7_out_data = s7_data ^ delta ^ {240'h0, s7_top_patch};
 
   // ===========================================================================
   // S7 delta term, advanced by the two low bits of q = Np mod 32
