@@ -213,14 +213,14 @@ Test                Contents
 ``top_bytes``       Two-tag L2 Syncs and Delay_Reqs of 70 and 72 bytes with *R* = 253 ns
 (both ``special``   and corrections of −58 ns, every value from −1 to −100 ns, −252 to
 runs)               −255 ns, values near 2^32 that do and do not carry, a carry through
-                    each of the 16 top bits, and random values. Word 1 comes one or two
-                    cycles after the SOP word (with an idle slot, another channel's word
-                    or a dropped word between), three cycles after, and 6 or 12 cycles
-                    after, and one frame is abandoned by a new SOP. A second pass with
-                    EVENT_EN = 0x3 sends Pdelay frames that must pass unchanged. Every
-                    egress byte and FCS, and CORRECTED, STOMPED and DROPPED are checked
-                    exactly, and the test fails if any of the four timings of word 1 is
-                    missing.
+                    each of the 16 top bits, and random values. Word 1 comes one to five
+                    cycles after the SOP word (with idle slots, other channels' words or
+                    a dropped word between), and 6 or 12 cycles after, and one frame is
+                    abandoned by a new SOP. A second pass with EVENT_EN = 0x3 sends
+                    Pdelay frames that must pass unchanged. Every egress byte and FCS,
+                    and CORRECTED, STOMPED and DROPPED are checked exactly. The test
+                    fails unless the top bytes change with word 1 at one, two, three,
+                    four, and five or more cycles, and unless a frame is stomped for them.
 ``apb_pulses``      ``presetn`` pulses of seven ``pclk`` cycles after one to seven
 (``apb_reset``      transfers, with dropped write setup phases sampled in the reset and a
 run)                distinct value for every write, each register read back in the first

@@ -2437,7 +2437,12 @@ module grodno_tc_tb;
       6:       return '{3, 20};
       7:       return '{1, 33};
       8:       return '{17, 3};
-      9:       return '{6};
+      9:       return '{4};
+      10:      return '{4, 20, 36};
+      11:      return '{5};
+      12:      return '{5, 17, 51};
+      13:      return '{21, 4};
+      14:      return '{6};
       default: return '{12};
     endcase
   endfunction
@@ -2467,7 +2472,7 @@ module grodno_tc_tb;
       channels_t layout;
       words_t    rest [$];
       longint    after [$];
-      layout = top_layout(group % 11);
+      layout = top_layout(group % 16);
       foreach (layout[index]) begin
         if (next == values.size())
           break;
@@ -2491,11 +2496,14 @@ module grodno_tc_tb;
     spec = top_spec(-48'd21, 1);
     plan_rest(start + 2, plan_frame(channels[0], spec, base, start + 1, 1));
 
-    // A word of a channel outside any frame, dropped between SOP and word 1
+    // Words of a channel outside any frame, dropped between SOP and word 1
     spec = top_spec(-48'd22, 0);
     plan_rest(start + 8, plan_frame(channels[1], spec, base, start + 6, 2));
     words = gen.frame_words(outsider, gen.build_frame(gen.non_event_spec(4, 80)), gen.stamp_for(cyc));
     plan_word(start + 7, words[1]);
+    spec = top_spec(-48'd23, 1);
+    plan_rest(start + 16, plan_frame(channels[2], spec, base, start + 12, 4));
+    plan_word(start + 14, words[2]);
 
     void'(top_plan.last(last));
     for (longint slot = 0; slot <= last; slot++)
@@ -2508,7 +2516,7 @@ module grodno_tc_tb;
 
   task automatic test_top_bytes();
     int channels [$];
-    int gaps_before [5];
+    int gaps_before [6];
     int stomps_before;
     int disabled_before [4];
 
@@ -2523,10 +2531,10 @@ module grodno_tc_tb;
     gaps_before   = model.top_moved_gaps;
     stomps_before = model.rows_seen[5];
     top_stream(channels[0:3], channels[4], '{0, 1});
-    for (int gap = 1; gap < 5; gap++)
+    for (int gap = 1; gap < 6; gap++)
       if (model.top_moved_gaps[gap] == gaps_before[gap])
-        fail($sformatf("bench: no two-tag frame with word 1 %0d cycles after word 0 moved its top bytes",
-                       gap));
+        fail($sformatf("bench: no two-tag frame with word 1 %0d%s cycles after word 0 moved its top bytes",
+                       gap, gap == 5 ? " or more" : ""));
     if (model.rows_seen[5] == stomps_before)
       fail("bench: no two-tag frame was stomped for its top bytes");
 

@@ -344,7 +344,7 @@ package gtc_model_pkg;
     int           early_seen;
     int           changed_types  [4];
     int           disabled_types [4];
-    int           top_moved_gaps [5];
+    int           top_moved_gaps [6];
     bit           top_patch;
     longint       top_patch_cycle;
     logic [15:0]  top_patch_value;
@@ -367,7 +367,7 @@ package gtc_model_pkg;
         changed_types[message_type]  = 0;
         disabled_types[message_type] = 0;
       end
-      for (int gap = 0; gap < 5; gap++)
+      for (int gap = 0; gap < 6; gap++)
         top_moved_gaps[gap] = 0;
       top_patch       = 0;
       top_patch_cycle = 0;
@@ -564,12 +564,12 @@ package gtc_model_pkg;
           end
 
           // Two tags: bytes 30 and 31 are still in the pipeline with word 0
-          // when this word follows it within two cycles, and are then
+          // when this word follows it within four cycles, and are then
           // rewritten there. The bench patches that egress word.
           if (frame.kind == KIND_L2 && frame.tags == 2) begin
             longint gap;
             gap = cycle - frame.sop_cycle;
-            if (gap <= 2) begin
+            if (gap <= 4) begin
               frame.top_written   = 1;
               frame.out_bytes[30] = frame.correction_out[47:40];
               frame.out_bytes[31] = frame.correction_out[39:32];
@@ -578,7 +578,7 @@ package gtc_model_pkg;
               top_patch_value     = frame.correction_out[47:32];
             end
             if (frame.correction_out[47:32] != frame.correction_in[47:32])
-              top_moved_gaps[gap < 4 ? int'(gap) : 4]++;
+              top_moved_gaps[gap < 5 ? int'(gap) : 5]++;
           end
         end
       end
