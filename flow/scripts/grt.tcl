@@ -75,6 +75,16 @@ for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing
 }
 
+# The slew rounds and incremental routes above can slow a path that the setup
+# repair had just met. On run 29 they took u_rewrite.s7_changed_bits to
+# u_crc_regen.s8_low_term from +5 ps after the repair to -41 ps, through
+# three buffers added on its nets. Setup is therefore repaired once more,
+# hold after it, and the wires follow.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+repair_hold -hold_margin 15 -max_buffer_percent 20
+route_incremental $back_dir/11_grt_congestion_closing.rpt
+estimate_parasitics -global_routing
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
