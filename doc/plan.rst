@@ -420,6 +420,10 @@ wire when it rips the net up, but keeps no access point outside its box. The glo
 stage repeats its slew repair until a pass changes no cell (at most three
 more passes), so that the routed database reaches the ECO stage with no
 miss on its own estimate; on run 18 one pin left that stage at 76.1 ps.
+Those passes and their incremental routes can slow a path that the setup
+repair had just met (run 29: from +5 ps to -41 ps on the delta term of
+S7), so the stage ends with one more setup repair, a hold repair and an
+incremental route.
 
 6.6 Register clock arrivals
 ---------------------------
