@@ -246,7 +246,12 @@ that ignores EVENT_EN fails ``event_types``, ``event_writes``,
 fails ``event_writes``. On the sources before the release 1.3
 corrections, ``top_bytes`` fails at its first frame (lanes 30 and 31 of
 word 0 keep 0xFFFF), and ``apb_pulses`` fails on a dropped write's value
-read back after the release. On the bridge before its held-transfer flag
+read back after the release. On the RTL of release 1.3, which wrote the top
+bytes only when word 1 came one or two cycles after the SOP word,
+``top_bytes`` fails with 202 errors: the 97 frames whose top bytes change
+with word 1 three cycles (56) or four cycles (41) after the SOP word leave
+lanes 30 and 31 of word 0 unwritten and a stomped FCS, and eight STOMPED
+reads are too high. On the bridge before its held-transfer flag
 (commit 77e9b90), ``apb_pulses`` fails with five errors: kept writes end
 without ``apb_pslverr``, and the held write is performed again after a
 core reset inside the pulse.
