@@ -64,7 +64,10 @@ proc vt_swap_inst {name master} {
 }
 
 # Slew: each pin over the limit (less the margin, in ps) gets its driver made
-# faster one flavour at a time. Returns the list of pins left over.
+# faster one flavour at a time. Returns the list of pins left over. The report
+# names an output port by the port's name, which get_pins does not find, so
+# each name is resolved as a pin or a port, and a port's net is taken from
+# its terminal.
 proc vt_swap_slews {margin} {
     set clock_drivers [vt_clock_drivers]
     set left {}
@@ -82,7 +85,13 @@ proc vt_swap_slews {margin} {
         error "vt_swap: [expr {[llength $pins] / 2}] slew lines read for [sta::max_slew_violation_count] violations"
     }
     foreach {pin limit} $pins {
-        set net [get_nets -of_objects [get_pins $pin]]
+        set object [sta::get_port_pin_error "slew pin" $pin]
+        set bterm [[ord::get_db_block] findBTerm $pin]
+        if {$bterm ne "NULL"} {
+            set net [get_nets [[$bterm getNet] getName]]
+        } else {
+            set net [get_nets -of_objects $object]
+        }
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1} {
             lappend left $pin
@@ -94,7 +103,7 @@ proc vt_swap_slews {margin} {
             continue
         }
         set db_inst [[ord::get_db_block] findInst $inst]
-        while {[get_property [get_pins $pin] slew_max] > $limit - $margin} {
+        while {[get_property $object slew_max] > $limit - $margin} {
             set master [[$db_inst getMaster] getName]
             set next [vt_step $master faster]
             if {$next eq ""} {
@@ -110,7 +119,7 @@ proc vt_swap_slews {margin} {
             }
             puts "vt_swap: $inst $master -> $next for the slew at $pin"
         }
-        if {[get_property [get_pins $pin] slew_max] > $limit} {
+        if {[get_property $object slew_max] > $limit} {
             lappend left $pin
         }
     }
