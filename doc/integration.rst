@@ -16,35 +16,38 @@ two copies, one per 200G line group. Its ports and behaviour are specified
 in the Grodno-TC interface specification, and its pipeline, floorplan and
 clock tree in the Grodno-TC implementation plan.
 
-The views for hand-off are those of release 1.3, built by run 28 (a clean
-checkout of commit e6ed68b) up to the route of every net and by run 28c
-(commit 69a2fbd, in run 28's build folder) from the leaf repair stage on.
-The block is signed off on that run: it passes the sign-off command
-(SIGNOFF PASS, 28 checks passed) and the project's clock report at SS and
-FF, with setup +3.0 ps at SS and hold +8.3 ps at FF.
+The views for hand-off are those of release 1.4, built by run 29. Run 29
+started from a clean checkout of commit 12925fc with an empty build folder
+and was continued in the same build folder after commits 3b0d76f (a closing
+setup repair in the global route stage) and 4b32be5 (flavour swaps at an
+output port). Each restart began at the changed stage, with every earlier
+stage up to date by its inputs' content. The block is signed off on that
+run: it passes the sign-off command (SIGNOFF PASS, 27 checks passed) and
+the project's clock report at SS and FF, with setup +5.2 ps at SS and hold
++10.2 ps at FF.
 
 Its grid carries no straps on M6 and M7, only the 0.60 um landing pads of
 eight-row via stacks from the M5 straps to the M8 mesh, so the chip sees
 the same M8 and M9 supply pins and the same M1 to M7 obstruction in the
 LEF as in release 1.0. Inside the block, M6 and M7 carry the clock trunks
-(5,789.3 um of the 6,112.6 um of trunk wire, the rest being pin access
-within 1 um of a pin) and signal wire (23,697 um on M6 and 3,321 um on M7
+(5,851.6 um of the 6,181.7 um of trunk wire, the rest being pin access
+within 1 um of a pin) and signal wire (24,863 um on M6 and 3,403 um on M7
 in all, clock included). Its static drop is 1.78% on VDD and 1.28% on VSS,
-its port skew on ``clk`` 33.0 ps at SS, and every clock pin is within
-50 ps (41.6 ps at SS, 35.3 ps at FF). The late rising clock arrivals at
+its port skew on ``clk`` 19.7 ps at SS, and every clock pin is within
+50 ps (41.0 ps at SS, 36.8 ps at FF). The late rising clock arrivals at
 its register and macro clock pins, as the clock report times them under
-the functional SDC, spread over 119.5 ps at SS (261.4 to 380.8 ps, mean
-298.4 ps) and 72.1 ps at FF (161.8 to 233.8 ps, mean 183.4 ps). Those of
-``pclk`` spread over 14.2 ps at SS (122.9 to 137.1 ps) and 8.8 ps at FF
-(73.6 to 82.4 ps). Its Liberty models pass the abstract check at SS and
-FF. The figures nearest their tolerance are both at SS. The model gives the
-latest output change of ``out_data[4]`` 8.6 ps early against 9.4 ps, and
-the earliest change of ``out_data[148]`` 26.3 ps late against 30 ps.
+the functional SDC, spread over 106.5 ps at SS (270.4 to 377.0 ps, mean
+293.1 ps) and 70.5 ps at FF (165.7 to 236.2 ps, mean 180.8 ps). Those of
+``pclk`` spread over 15.1 ps at SS (122.7 to 137.9 ps) and 9.5 ps at FF
+(73.7 to 83.1 ps). Its Liberty models pass the abstract check at SS and
+FF. The figure nearest its tolerance is at SS, where the model gives the
+latest output change of ``out_data[13]`` 9.2 ps early against 9.4 ps. The
+earliest change of ``out_channel[2]`` comes 24.5 ps late against 30 ps, also
+at SS.
 
-The figures of sections 2 to 11 are those of run 28c, whose views differ
-from run 28's only by the wire of one leaf net. The tables of
+The figures of sections 2 to 11 are those of run 29. The tables of
 sections 4, 5 and 6.2 are printed by ``scripts/integration_tables.py``
-from the abstract check's files and the Liberty models of run 28c
+from the abstract check's files and the Liberty models of run 29
 (``python3 scripts/integration_tables.py build/checks/abstract_check
 build/back/views`` after ``make abstract_check``).
 
@@ -72,13 +75,13 @@ Set-up     ``constraints/long_life.tcl``                     all         both   
 
 The SS corner is 0.63 V and 100 C, and the FF corner 0.77 V and 0 C. The
 ``views`` stage places a copy of both SDC files and of the set-up beside
-the Liberty models. The contents of the views in run 28c are as follows.
+the Liberty models. The contents of the views in run 29 are as follows.
 
 * The GDS is streamed from the final DEF with the kit's cell layouts. The
   cells of ``fakeregfile_128x64`` and ``fakeram7_128x64`` are empty,
   because the kit ships no layout for them.
-* The netlist holds 46,508 logic cells, 526 tie cells, the eight macros
-  and 243,073 tap and filler cells, and has no supply ports.
+* The netlist holds 46,695 logic cells, 526 tie cells, the eight macros
+  and 242,896 tap and filler cells, and has no supply ports.
 * The kit has one set of extraction rules, so the two SPEF files differ
   only in their date line.
 * The LEF gives each of the 823 signal pins as one rectangle on its edge,
@@ -120,7 +123,7 @@ polygon.
 Signal wiring stays on M7 and below, the pins use M4 to M7, and M8 and M9
 carry only power. The pins are given
 in the following table, which ``scripts/pin_table.tcl`` generates from the
-final database of run 28c (``openroad -exit -no_init
+final database of run 29 (``openroad -exit -no_init
 scripts/pin_table.tcl``). A position is the centre of the pin along its
 edge, y on the west, east and vertical notch edges and x on the others.
 
@@ -174,7 +177,7 @@ asynchronously at its pin and synchronized inside, so its clock must run
 while the reset is held.
 
 The insertion delay that the chip sees is given in the following table,
-from the flat timing of run 28c with the long-life derates. It is the
+from the flat timing of run 29 with the long-life derates. It is the
 arrival of the rising clock edge at the register clock pins, the macros
 aside, counted from the edge at the input of the driver that the SDC puts
 on the clock pin (BUFx8 on ``clk``, BUFx4 on ``pclk``). The mean is the
@@ -184,10 +187,10 @@ are written without derates and are given beside it for the rising edge.
 ==========  ========  ==========  ==========  ==========  =====================
 Clock       Corner    Least       Mean        Greatest    Liberty, min to max
 ==========  ========  ==========  ==========  ==========  =====================
-``clk``     SS        209.2 ps    268.2 ps    380.9 ps    211.9 to 332.4 ps
-``clk``     FF        130.7 ps    165.6 ps    233.8 ps    135.4 to 208.0 ps
-``pclk``    SS        98.7 ps     121.0 ps    137.1 ps    91.6 to 107.5 ps
-``pclk``    FF        59.6 ps     72.9 ps     82.5 ps     56.9 to 66.9 ps
+``clk``     SS        215.2 ps    263.4 ps    377.0 ps    218.4 to 329.2 ps
+``clk``     FF        133.1 ps    163.2 ps    236.2 ps    138.3 to 210.8 ps
+``pclk``    SS        98.6 ps     121.2 ps    137.9 ps    91.4 to 108.2 ps
+``pclk``    FF        59.6 ps     72.9 ps     83.1 ps     56.9 to 67.5 ps
 ==========  ========  ==========  ==========  ==========  =====================
 
 The least and greatest figures take the early and the late arrival of each
@@ -223,7 +226,7 @@ bounded from the pin to their synchronizer by one cycle of their own clock,
 without clock latency and without a hold check.
 
 What the block requires at its pins is given in the following table, from
-the flat timing of run 28c with the long-life derates. An input must arrive
+the flat timing of run 29 with the long-life derates. An input must arrive
 the setup figure before the capturing edge and hold for the hold figure
 after it. An output changes between the earliest and the latest
 clock-to-output figure after the launching edge. All figures include the
@@ -234,22 +237,22 @@ ports.
 ===================  ==========  ==========  ==========
 Ports                Figure      SS          FF
 ===================  ==========  ==========  ==========
-``in_*``             setup       183.0 ps    103.0 ps
-``in_*``             hold        195.6 ps    135.7 ps
-``tod_*``            setup       78.8 ps     13.3 ps
-``tod_*``            hold        198.4 ps    137.1 ps
-APB inputs           setup       213.2 ps    116.5 ps
-APB inputs           hold        55.8 ps     47.1 ps
-``scan_in[7]``       setup       83.7 ps     41.9 ps
-``scan_in[7]``       hold        43.1 ps     38.5 ps
-other ``scan_in``    setup       38.8 ps     7.3 ps
-other ``scan_in``    hold        203.0 ps    138.0 ps
-``out_*``            latest      506.5 ps    285.2 ps
-``out_*``            earliest    324.3 ps    191.1 ps
-APB outputs          latest      294.2 ps    161.5 ps
-APB outputs          earliest    197.4 ps    112.1 ps
-``scan_out``         latest      519.4 ps    294.9 ps
-``scan_out``         earliest    336.9 ps    195.3 ps
+``in_*``             setup       239.5 ps    138.1 ps
+``in_*``             hold        198.8 ps    135.8 ps
+``tod_*``            setup       82.8 ps     16.4 ps
+``tod_*``            hold        193.3 ps    135.2 ps
+APB inputs           setup       219.1 ps    119.7 ps
+APB inputs           hold        53.7 ps     47.6 ps
+``scan_in[7]``       setup       79.0 ps     38.9 ps
+``scan_in[7]``       hold        47.8 ps     40.7 ps
+other ``scan_in``    setup       77.9 ps     17.7 ps
+other ``scan_in``    hold        195.3 ps    133.0 ps
+``out_*``            latest      558.4 ps    326.6 ps
+``out_*``            earliest    334.4 ps    198.4 ps
+APB outputs          latest      315.8 ps    171.9 ps
+APB outputs          earliest    198.1 ps    112.5 ps
+``scan_out``         latest      501.6 ps    286.9 ps
+``scan_out``         earliest    332.8 ps    193.2 ps
 ===================  ==========  ==========  ==========
 
 6 Timing abstract
@@ -273,7 +276,7 @@ model's clock-to-output arcs like those of any cell, but it derates no setup
 or hold value. The ``views`` stage therefore moves each setup and hold
 value by what the long-life set-up adds to it, measured on the flat block,
 and leaves the clock-to-output tables without derates. It also gives VDD
-and VSS as supply pins. In run 28c it moved 1,912 setup and hold values
+and VSS as supply pins. In run 29 it moved 1,912 setup and hold values
 in the model of each corner.
 
 The model has the following limits, which the chip must allow for.
@@ -281,13 +284,13 @@ The model has the following limits, which the chip must allow for.
 * Each output has one clock-to-output table, taken from its latest path.
   The chip derates it by 0.95 for the earliest change, while the flat
   block's earliest change comes by a faster path and with its clock cells
-  at 0.92, so the model gives the earliest change up to 26.33 ps late at SS
-  and 16.04 ps late at FF (run 28c). The chip adds 30 ps of hold margin on
+  at 0.92, so the model gives the earliest change up to 24.52 ps late at SS
+  and 15.42 ps late at FF (run 29). The chip adds 30 ps of hold margin on
   paths launched at the block's outputs, or times them with the flat
   netlist.
 * The arcs take a sharp edge at ``clk`` and ``pclk``. With the SDC's
-  drivers the flat block's outputs are up to 8.64 ps later on ``clk`` and
-  9.45 ps later on ``pclk`` at SS (run 28c).
+  drivers the flat block's outputs are up to 9.18 ps later on ``clk`` and
+  9.50 ps later on ``pclk`` at SS (run 29).
 * ``scan_en`` and ``scan_mode`` have no arcs, because they are constant in
   functional mode. Scan shift is timed with the flat netlist, its SPEF and
   ``constraints/scan_shift.sdc``.
@@ -331,27 +334,27 @@ uncertainty. The earliest clock-to-output is held to the 30 ps hold margin
 that the chip adds at the block's outputs (section 6.1). The reset pins are
 reported and not judged.
 
-The models of run 28c pass the check at SS and at FF. The results are
+The models of run 29 pass the check at SS and at FF. The results are
 given in the following table as the worst difference of each group in ps,
 positive where the model promises the chip more than the flat block gives.
 
 ==========  ==========================  ========  ========
 Group       Figure                      SS        FF
 ==========  ==========================  ========  ========
-``in``      setup                       +3.02     +2.49
-``in``      hold                        +3.06     -1.56
-``tod``     setup                       +0.91     +1.68
-``tod``     hold                        +3.04     -0.68
-``out``     latest clock-to-output      +8.64     +5.25
-``out``     earliest clock-to-output    +26.33    +16.04
-``apb``     setup                       -1.83     -0.43
-``apb``     hold                        +6.76     +2.56
-``apb``     latest clock-to-output      +9.45     +4.25
-``apb``     earliest clock-to-output    +11.86    +6.52
-``scan``    setup                       +2.19     +2.02
-``scan``    hold                        +6.76     +2.55
-``scan``    latest clock-to-output      +5.21     -0.58
-``scan``    earliest clock-to-output    +24.92    +15.22
+``in``      setup                       +1.82     +2.21
+``in``      hold                        +2.72     -1.24
+``tod``     setup                       +1.17     +2.02
+``tod``     hold                        +2.70     -1.06
+``out``     latest clock-to-output      +9.18     +5.79
+``out``     earliest clock-to-output    +24.52    +15.42
+``apb``     setup                       -1.87     -0.49
+``apb``     hold                        +6.82     +2.60
+``apb``     latest clock-to-output      +9.50     +4.32
+``apb``     earliest clock-to-output    +12.17    +6.49
+``scan``    setup                       +1.65     +2.06
+``scan``    hold                        +6.82     +2.59
+``scan``    latest clock-to-output      +6.74     +1.54
+``scan``    earliest clock-to-output    +19.87    +13.17
 ==========  ==========================  ========  ========
 
 7 Long-life set-up
@@ -397,7 +400,7 @@ The clock routing of the Long-life grade (trunk nets on M6 and M7, leaf
 nets on M2 to M5) is made by the flow's clock routing and not by the
 script, where the kit's platform routes clocks on M4 to M7. It is
 measured by the project's clock report, which passes at SS and FF on run
-28c, with no trunk wire off M6 and M7 beyond pin access and no leaf wire
+29, with no trunk wire off M6 and M7 beyond pin access and no leaf wire
 above M5.
 
 7.2 Use at the chip
@@ -429,11 +432,11 @@ VDD at (15 + 40i, 15 + 40j) um and VSS offset by half a pitch in both axes.
 The bumps over the notch belong to the time-of-day unit. Each net has
 vertical M9 straps and horizontal M8 straps, 1.6 um wide on an 8 um pitch,
 and each M9 strap of a net passes under its bump sites. The sign-off's drop
-analysis of run 28c feeds VDD at 57 points and VSS at 39 points under the
+analysis of run 29 feeds VDD at 57 points and VSS at 39 points under the
 bumps.
 
-The static drop of run 28c is given in the following table. It was found
-at the typical corner (0.7 V) on the workload run, 84.2 mW, with 2.5 mW
+The static drop of run 29 is given in the following table. It was found
+at the typical corner (0.7 V) on the workload run, 84.3 mW, with 2.5 mW
 added to each macro's Liberty power. The block's drop adds to the chip's,
 so the chip keeps its own share below what the block leaves of the 2%
 budget of each rail.
@@ -445,7 +448,7 @@ VDD    1.78%  ``u_context.u_carry_ram0.u_ram`` at (35.0, 81.9) um     89%       
 VSS    1.28%  ``u_context.u_regen_ram.u_ram`` at (165.6, 41.5) um     64%           0.72%, 5.0 mV
 =====  =====  ======================================================  ============  ==============
 
-Of the 84.2 mW, 55.0 mW is in the macros, 8.4 mW in the clock network and
+Of the 84.3 mW, 55.0 mW is in the macros, 8.5 mW in the clock network and
 1.1 mW leakage. The grid gives M6 and M7 to the clock trunks and keeps only
 via stacks there (section 1), which leaves the chip 0.22% of VDD's budget
 at the worst point, over the macro ``u_context.u_carry_ram0.u_ram``.
@@ -454,7 +457,7 @@ at the worst point, over the macro ``u_context.u_carry_ram0.u_ram``.
 ======
 
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-12 hold 341 flip-flops and chains 13 to 15 hold 340 (run 28c). Chain 7 starts
+11 hold 341 flip-flops and chains 12 to 15 hold 340 (run 29). Chain 7 starts
 on the ``pclk`` flip-flops and passes to the ``clk`` flip-flops through the
 lockup latch ``scan_lockup_7``, so ``scan_in[7]`` is timed against
 ``pclk``. ``scan_out`` carries the last flip-flop of its chain in every
@@ -478,7 +481,7 @@ The chip must respect the following keep-outs.
   these layers over the block is limited to its own supply mesh on the
   same straps.
 * The notch belongs to the chip, and the block has no geometry in it on
-  any layer. The LEF of run 28c blocks none of it (section 2).
+  any layer. The LEF of run 29 blocks none of it (section 2).
 * Each pin is reached from outside the outline on its own layer, the
   time-of-day pins from within the notch.
 
@@ -489,30 +492,30 @@ The kit's SRAM macros have only a typical Liberty view (0.7 V, 25 C), which
 is read at every corner with the macro derates of section 7. The following
 figures rest on it and are therefore estimates.
 
-* The block's internal slack, +3.0 ps setup at SS and +8.3 ps hold at FF
-  in run 28c, which includes paths to and from the macros.
+* The block's internal slack, +5.2 ps setup at SS and +10.2 ps hold at FF
+  in run 29, which includes paths to and from the macros.
 * The power of section 8, 55.0 mW of which is the macros' Liberty power
   and the 2.5 mW added to each, and the static drop computed from it.
 
-In the flat timing of run 28c at SS and at FF, the worst setup and hold
+In the flat timing of run 29 at SS and at FF, the worst setup and hold
 path of every port and transition neither starts nor ends at a macro nor
 passes through one, so the port figures of sections 5 and 6 do not rest on
 the macros. The abstract check's flat sessions list such paths in
 ``flat_slow_macros.tsv`` and ``flat_fast_macros.tsv``, and both lists are
-empty for run 28c.
+empty for run 29.
 
 12 Register changes
 ===================
 
-Release 1.1 and revision 1.2 are withdrawn, and release 1.3 holds the
-EVENT_EN register in its RTL. The register lets line-card software choose
-the event message types that receive the residence time (Grodno-TC
+Release 1.1 and revision 1.2 are withdrawn, and releases 1.3 and 1.4 hold
+the EVENT_EN register in their RTL. The register lets line-card software
+choose the event message types that receive the residence time (Grodno-TC
 interface specification, section 5.5). Against release 1.1, chip software
-sees a new ID and the new register, as given in the following table. Every
-other address behaves as in release 1.1.
+sees a new ID and the new register in release 1.4, as given in the
+following table. Every other address behaves as in release 1.1.
 
 ===============  ==========  ======  =================================  =================================
-Address          Name        Access  Release 1.1                        Release 1.3
+Address          Name        Access  Release 1.1                        Release 1.4
 ===============  ==========  ======  =================================  =================================
 0x000            ID          RO      0x4754_0100                        0x4754_0101
 0x004            CONTROL     RW      bit 0 CORR_EN, reset 0             unchanged
@@ -525,5 +528,11 @@ Address          Name        Access  Release 1.1                        Release 
 ===============  ==========  ======  =================================  =================================
 
 The core reset sets EVENT_EN to 0xF, so software written for release 1.1
-corrects every event type as before. Software can tell the two releases
-apart by the ID.
+corrects every event type on release 1.4 as before. Software can tell
+release 1.4 from release 1.1 by the ID.
+
+Release 1.4 changes no port and no register against release 1.3, and keeps
+its ID. Its only change is that word 0 of a changed two-tag L2 frame takes
+the new top correction bytes when word 1 comes one to four cycles after the
+SOP word, where release 1.3 took them only within two cycles (Grodno-TC
+interface specification, sections 4.3 and 4.4).
