@@ -19,7 +19,7 @@ regenerates the FCS. A frame that arrives with a bad FCS leaves with a
 stomped FCS. The block never stalls and has no backpressure.
 
 This document states what is seen at the ports and registers. It is the
-reference for the testbench and its model, and it describes release 1.3.
+reference for the testbench and its model, and it describes release 1.4.
 
 2 Ports
 =======

@@ -516,3 +516,5 @@ flags (section 5). It is laid out anew by the release flow, so the ECO
 stages of revision 1.2 (``flow/eco1.mk``, ``flow/scripts/eco1_*.tcl``,
 ``eco/event_enable.patch`` and its sign-off configuration) are no longer
 part of the build. They run at commit ebcd366 on release 1.1's sources.
+Release 1.4 widens the window of the two-tag top bytes from two cycles to
+four (section 4.3) and is again laid out anew.

@@ -69,22 +69,22 @@ seeds)              and 72 bytes), frames that end short, straddling predicted F
 ==================  ======================================================================  ======
 
 The workload run measures 272.05 Gb/s, and every run measures a latency of
-11 cycles (run 28). The twelve runs take 7.5 s of simulation on the RTL in
+11 cycles (run 29). The twelve runs take 6.9 s of simulation on the RTL in
 the sign-off command's bench group (``signoff run signoff/grodno_tc.toml
 --only design,bench``, figure ``rtl_simulation_s``).
 
 3 Coverage and mutants
 ======================
 
-The figures from the sign-off command's function groups in run 28
-(release 1.3, the testbench of commit d5c6f99) are given in the following
+The figures from the sign-off command's function groups in run 29
+(release 1.4, the testbench of commit 09facea) are given in the following
 table.
 
 ==============================  =========================  =====================
 Check                           Result                     Limit
 ==============================  =========================  =====================
-Lines covered                   531 of 531 (100%)          90%
-Branches covered                152 of 152 (100%)          90%
+Lines covered                   528 of 528 (100%)          90%
+Branches covered                150 of 150 (100%)          90%
 Mutants caught, all modules     30 of 30                   85%
 Mutants caught, control logic   19 of 20                   70%
 Gate simulation, synthesized    12 runs from three random  every run
@@ -239,7 +239,7 @@ run)                distinct value for every write, each register read back in t
                     bench run checks it.
 ==================  ======================================================================
 
-On the RTL of run 28 all twelve runs pass, the workload measures 272.05
+On the RTL of run 29 all twelve runs pass, the workload measures 272.05
 Gb/s, and every run 11 cycles of latency (figures of section 3). A model
 that ignores EVENT_EN fails ``event_types``, ``event_writes``,
 ``core_reset`` and ``apb_reset``, and one that reads it at the SOP word

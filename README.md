@@ -10,121 +10,128 @@ every frame that arrives bad. The block is one flat hardened partition,
 `grodno_tc`, on ASAP7 at the SS corner (0.63 V, 100 C) under the long-life
 set-up.
 
-![Run 28c layout: standard cells coloured by unit, SRAM macros and the notched outline](runs/grodno_tc_layout.png)
+![Run 29 layout: standard cells coloured by unit, SRAM macros and the notched outline](runs/grodno_tc_layout.png)
 
 The picture is drawn by `make layout_png` from the final database of run
-28c. Flops are coloured by the unit in their names, and every other cell
+29. Flops are coloured by the unit in their names, and every other cell
 takes the unit of the flops or macros nearest to it in the netlist. Clock
 tree cells are black, and the M8 and M9 straps are shown faintly.
 
-**Release 1.3 (commit 69a2fbd, runs 28 and 28c) is the latest release,
-and the block is signed off on it:** the sign-off command passes
-(`SIGNOFF PASS grodno_tc: 28 passed`, the record of its figures
-included), and so does every own check, the clock-layer report at SS and
-FF included (no clock wire off its layers beyond pin access, worst clock
-pin 41.6 ps at SS and 35.3 ps at FF against 50 ps), with clean routing,
-DRC and LVS, setup +3.0 ps and hold +8.3 ps. One requirement is not met
-for one class of frame, as the table of targets states.
+**Release 1.4 (commit 4b32be5, run 29) is the latest release, and the
+block is signed off on it:** the sign-off command passes (`SIGNOFF PASS
+grodno_tc: 28 passed` with the record of its figures compared, run 29b),
+and so does every own check, the clock-layer report at SS and FF
+included (no clock wire off its layers beyond pin access, worst clock pin
+41.0 ps at SS and 36.8 ps at FF against 50 ps), with clean routing, DRC
+and LVS, setup +5.2 ps and hold +10.2 ps. One requirement is not met for
+one class of frame, as the table of targets states.
 
 | Release | Commit | Run | Sign-off command | Clock report | Signed off |
 |---|---|---|---|---|---|
 | 1.0 | 23fbac8 | 13 | SIGNOFF PASS, 28 passed | fails at SS and FF | no |
 | 1.1 | bc12c87 | 22, and 24 and 26 from an empty build folder | SIGNOFF PASS, 28 passed | passes at SS and FF | yes, withdrawn |
 | 1.2 (revision, ECO on 1.1) | 6084dd8 | 26 | SIGNOFF OPEN, 28 passed, `equiv` open on its tool row | passes at SS and FF | no, withdrawn |
-| 1.3 | 69a2fbd | 28 (to the route) and 28c | SIGNOFF PASS, 28 passed | passes at SS and FF | yes |
+| 1.3 | 69a2fbd | 28 (to the route) and 28c | SIGNOFF PASS, 28 passed | passes at SS and FF | yes, replaced by 1.4 |
+| 1.4 | 4b32be5 | 29, and 29b for the record | SIGNOFF PASS, 27 passed with figures written (run 29), 28 passed with the record compared (run 29b) | passes at SS and FF | yes |
 
-Release 1.3 holds the function of revision 1.2 (the EVENT_EN register and
-ID 0x4754_0101, Grodno-TC interface specification, section 5.5), built
-from the RTL, and corrects two faults that releases 1.1 and 1.2 share,
-which is why both are withdrawn:
+Release 1.4 changes one thing against release 1.3. Word 0 of a changed
+two-tag L2 event frame takes the new top bytes of the correction when
+word 1 comes one to four cycles after the SOP word, where release 1.3
+needed it within two. While the rewrite word is in S6, word 0 is found in
+S7 to S10 and its two bytes are written there (Grodno-TC implementation
+plan, section 4.3). Frames whose word 1 comes five or more cycles later
+are still lost, and the table of targets lists that requirement as not
+met. Ports, registers and ID (0x4754_0101) are those of release 1.3.
 
-* A changed two-tag L2 event frame whose correction crossed a multiple of
-  2^32 ns when the residence was added, a small negative correction among
-  them, was stomped. Word 0 now takes the new top bytes of the correction
-  when word 1 follows within two cycles (Grodno-TC implementation plan,
-  section 4.3). Frames whose word 1 comes later are still lost, and the
-  table of targets lists that requirement as not met.
-* `presetn` alone could make the APB bridge perform the last access a
-  second time, or perform a write whose setup phase was sampled in the
-  reset. A reset now clears the request flag only once the acknowledge is
-  seen cleared, no transfer is taken in the APB reset, and a transfer kept
-  selected through the reset ends with an error (plan, section 5).
+Release 1.3 holds the function of revision 1.2 (the EVENT_EN register,
+Grodno-TC interface specification, section 5.5), built from the RTL, and
+corrects two faults that releases 1.1 and 1.2 share, which is why both are
+withdrawn. A changed two-tag L2 event frame whose correction crossed a
+multiple of 2^32 ns when the residence was added, a small negative
+correction among them, was always stomped. And `presetn` alone could make
+the APB bridge perform the last access a second time, or perform a write
+whose setup phase was sampled in the reset. A reset now clears the
+request flag only once the acknowledge is seen cleared, no transfer is
+taken in the APB reset, and a transfer kept selected through the reset
+ends with an error (plan, section 5).
 
-Revision 1.2 was an ECO on release 1.1's final database. Release 1.3 is
-laid out anew, so its ECO stages (`flow/eco1.mk`, `flow/scripts/eco1_*.tcl`,
-`eco/event_enable.patch`, `designs/grodno_tc_eco1.json` and
-`signoff/grodno_tc_eco1.toml`) stay in the tree but are no longer part of
-the build or CI. They run at commit ebcd366, on release 1.1's sources.
+Revision 1.2 was an ECO on release 1.1's final database. Its ECO stages
+(`flow/eco1.mk`, `flow/scripts/eco1_*.tcl`, `eco/event_enable.patch`,
+`designs/grodno_tc_eco1.json` and `signoff/grodno_tc_eco1.toml`) stay in
+the tree but are not part of the build or CI. They run at commit ebcd366,
+on release 1.1's sources.
 
-How release 1.3 was built: run 28 was `SIGNOFF_RECORD=1 make signoff` in
-a clean checkout of commit e6ed68b with an empty build folder, at eight
-threads. Its sign-off passed (27 checks, with its figures written to
-`runs/signoff.csv`), but the clock-layer report failed on one 0.22 um
-piece of leaf clock wire on M6. Commit 69a2fbd adds the leaf repair stage
-after the route of every net (Grodno-TC implementation plan, section 6.5).
-Run 28c is `make signoff` at 69a2fbd in run 28's build folder: every stage
-up to the route was up to date by its inputs' content, and the leaf
-repair, ECO, final, GDS and views stages ran, then every check. The leaf
-net was routed again on M2 to M5, and every figure of the sign-off
-command equals run 28's. A clean checkout of 69a2fbd has not been built
-end to end, but it holds the same inputs for every stage up to the route
-as e6ed68b (Grodno-TC runs, section 2, runs 28 and 28c;
-`runs/run28c_signoff.txt`).
+How release 1.4 was built: run 29 was `SIGNOFF_RECORD=1 make signoff` in
+a clean checkout of commit 12925fc with an empty build folder, at 12
+back-end threads. Two flow changes were made on the way, each pulled into
+the checkout, after which make started again in the same folder at the
+changed stage, every earlier stage being up to date by its inputs'
+content. Commit 3b0d76f ends the global-route stage with one more setup
+repair, since the first global route ended at -41.2 ps. Commit 4b32be5
+lets the ECO stage's flavour swaps mend a slew miss at an output port,
+which had sent the stage into its repair round. The testbench of the
+four-cycle window (commit 09facea) was in the checkout before the
+sign-off. The run wrote its figures to `runs/signoff.csv`, and run 29b,
+the sign-off command alone on run 29's build, compared them (Grodno-TC
+runs, section 2, runs 29 and 29b; `runs/run29_signoff.txt`).
 
 ## Targets and results
 
-Every figure below is release 1.3's, from run 28c (the function groups
-with the testbench of d5c6f99). Where run 28's figure is the same, the
-run column names both.
+Every figure below is release 1.4's, from run 29 (the sign-off command's
+function groups with the testbench of commit 09facea).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS/TT/FF, long-life derates | 0 ps or more | +3.0 ps, func at SS, loop B (`u_context.s8_regen_forward` to `u_crc_regen.s9_end_partial[24]`; five worst paths a section in `runs/run28_worst_paths.txt`) | runs 28 and 28c, sign-off |
-| Hold, every mode and corner | 0 ps or more | +8.3 ps at FF (`u_rewrite.s7_error` to `u_crc_regen.s8_error`, both modes) | runs 28 and 28c, sign-off |
-| Throughput | 272 Gb/s | 272.05 Gb/s | runs 28 and 28c, sign-off bench |
-| Input-to-output latency | at most 12 cycles, fixed | 11 cycles in every run | runs 28 and 28c, sign-off bench |
-| correctionField gains egress minus ingress; FCS stomped only when the check failed | every event frame | **not met** for one class of frame: a changed two-tag L2 event frame whose word 1 is presented three or more cycles after its SOP word, and whose correction differs from correction plus residence in its top 16 bits (it crosses a multiple of 2^32 ns, as every correction from −*R* to −1 ns does), is stomped (FCS table row 5). With word 1 one or two cycles after the SOP word, such a frame gets its correction and a good FCS | runs 28 and 28c, sign-off bench (`top_bytes`); Grodno-TC interface specification, sections 4.3 and 4.4 |
-| Max transition, data | 75 ps | 72.8 ps at SS (`out_data[4]`), 63.7 ps at FF | runs 28 and 28c, sign-off and clock report |
-| Max transition, clock, every corner | 50 ps | 41.6 ps at SS (`clkbuf_macro_u_context_u_regen_ram_u_ram_wclk15152/A`) and 35.3 ps at FF (`clkbuf_leaf_114_u_context.gclk/A`) | runs 28 and 28c, clock report |
-| Clock slew at registers (TT) | 50 ps | 25.4 ps | runs 28 and 28c, sign-off |
-| Port registers near the mean arrival | 47 ps (5% of the period) | 33.0 ps at SS (`u_crc_regen.out_error`; the ECO stage's own measure read 27.9 ps) | runs 28 and 28c, sign-off |
-| Register clock arrival spread | reported | 119.5 ps at SS (261.4 to 380.8 ps), 72.1 ps at FF | runs 28 and 28c, clock report |
-| Clock trunk on M6/M7 only, leaves on M2 to M5 | no wire off its layers | none off its layers at SS and FF: 323.3 of 6,112.6 um of trunk wire on M2 to M5, all within 1 um of a pin of its net, and no leaf wire above M5 (run 28 had one leaf piece of 0.22 um on M6, which the leaf repair stage routed again) | run 28c, clock report |
-| SLVT share | at most 35% of cells | 5.4% | runs 28 and 28c, ECO stage report and target check |
-| Die area (outline at RTL freeze) | at most 19,853 um2 | 19,852 um2 (199.26 x 99.63 um, notched) | runs 28 and 28c, sign-off |
-| Starting utilization | 46% | 46.2% (49.1% after placement) | runs 28 and 28c, target check |
-| Scan chains | 16, within 5% | 16 of 340 to 341 flops, spread 0.3%; all shift on the routed netlist | runs 28 and 28c, target check and scan flush |
-| Static IR drop per rail | 2% at 2.5 mW a macro | 1.78% on VDD (12.5 mV) and 1.28% on VSS | runs 28 and 28c, sign-off |
+| Setup, every mode, SS/TT/FF, long-life derates | 0 ps or more | +5.2 ps, func at SS, loop B (`u_context.s8_regen_forward` to `u_crc_regen.s9_end_partial[21]`; five worst paths a section in `runs/run29_worst_paths.txt`) | run 29, sign-off |
+| Hold, every mode and corner | 0 ps or more | +10.2 ps at FF (`in_ts[33]` to `u_ingress.s1_ts[33]`) | run 29, sign-off |
+| Throughput | 272 Gb/s | 272.05 Gb/s | run 29, sign-off bench |
+| Input-to-output latency | at most 12 cycles, fixed | 11 cycles in every run | run 29, sign-off bench |
+| correctionField gains egress minus ingress; FCS stomped only when the check failed | every event frame | **not met** for one class of frame: a changed two-tag L2 event frame whose word 1 is presented five or more cycles after its SOP word, and whose correction differs from correction plus residence in its top 16 bits (it crosses a multiple of 2^32 ns, as every correction from −*R* to −1 ns does), is stomped (FCS table row 5). With word 1 one to four cycles after the SOP word, such a frame gets its correction and a good FCS. The interface lets word 1 come any number of cycles later, so no fixed latency of at most 12 cycles serves every such frame | run 29, sign-off bench (`top_bytes`); Grodno-TC interface specification, sections 4.3 and 4.4 |
+| Max transition, data | 75 ps | 73.5 ps at SS (`u_crc_regen.s8_data[201]/D`), 58.5 ps at FF | run 29, sign-off and clock report |
+| Max transition, clock, every corner | 50 ps | 41.0 ps at SS and 36.8 ps at FF (`clkbuf_leaf_107_u_crc_regen.gclk/A`) | run 29, clock report |
+| Clock slew at registers (TT) | 50 ps | 24.5 ps | run 29, sign-off |
+| Port registers near the mean arrival | 47 ps (5% of the period) | 19.7 ps at SS (`u_ingress.s1_ts[3]`; the ECO stage's own measure read 16.2 ps) | run 29, sign-off |
+| Register clock arrival spread | reported | 106.5 ps at SS (270.4 to 377.0 ps), 70.5 ps at FF | run 29, clock report |
+| Clock trunk on M6/M7 only, leaves on M2 to M5 | no wire off its layers | none off its layers at SS and FF: 330.1 of 6,181.7 um of trunk wire on M2 to M5, all within 1 um of a pin of its net, and no leaf wire above M5 | run 29, clock report |
+| SLVT share | at most 35% of cells | 5.1% after the ECO stage (4.8% at placement) | run 29, ECO stage report and target check |
+| Die area (outline at RTL freeze) | at most 19,853 um2 | 19,852 um2 (199.26 x 99.63 um, notched) | run 29, sign-off |
+| Starting utilization | 46% | 46.0% (49.0% after placement) | run 29, target check |
+| Scan chains | 16, within 5% | 16 of 340 to 341 flops, spread 0.3%; all shift on the routed netlist | run 29, target check and scan flush |
+| Static IR drop per rail | 2% at 2.5 mW a macro | 1.78% on VDD (12.5 mV) and 1.28% on VSS | run 29, sign-off |
 | Header carry (24 to 48 bytes) | set at the first synthesis | 24 bytes, eight macros (review finding R15) | run 1 |
-| Instances (specification: about 48,000) | estimate; synthesized cells at most 1.5 times the locked 96,000 | 33,193 synthesized; 46,508 logic cells, 526 tie cells, eight macros and 243,073 tap and filler cells in the final netlist | runs 28 and 28c, sign-off and `scripts/instance_count.tcl` |
-| DRC, LVS, routing | clean | clean | runs 28 and 28c, sign-off |
-| Coverage, mutants | 90%; 85% and 70% | 531 of 531 lines and 152 of 152 branches; 30 of 30 over all modules and 19 of 20 control mutants (survivor 105, caught by the own gate-activity check) | runs 28 and 28c, sign-off |
-| Clock-gate activity (own check) | no gate open with its enable terms low | pass, 12 runs | runs 28 and 28c, `scripts/gate_activity.sh` |
-| Four-state reset (own check) | no unknown control output | pass | runs 28 and 28c, `scripts/reset_x.sh` |
-| Equivalence, RTL match, gate simulation | pass | pass | runs 28 and 28c, sign-off |
-| Liberty abstract against flat timing | within the tolerances of the integration notes | pass at SS and FF (nearest its limit: latest output change 8.64 ps against 9.41 ps at SS, `out_data[4]`; earliest output change 26.3 ps late against 30 ps, `out_data[148]`) | runs 28 and 28c (the same files from both runs' views), `make abstract_check` |
-| Power on the workload | reported | 84.2 mW | runs 28 and 28c, sign-off |
+| Instances (specification: about 48,000) | estimate; synthesized cells at most 1.5 times the locked 96,000 | 33,134 synthesized; 46,695 logic cells, 526 tie cells, eight macros and 242,896 tap and filler cells in the final netlist | run 29, sign-off and `scripts/instance_count.tcl` |
+| DRC, LVS, routing | clean | clean | run 29, sign-off |
+| Coverage, mutants | 90%; 85% and 70% | 528 of 528 lines and 150 of 150 branches; 30 of 30 over all modules and 19 of 20 control mutants (survivor 105, caught by the own gate-activity check) | run 29, sign-off |
+| Clock-gate activity (own check) | no gate open with its enable terms low | pass, 12 runs | run 29, `scripts/gate_activity.sh` |
+| Four-state reset (own check) | no unknown control output | pass | run 29, `scripts/reset_x.sh` |
+| Equivalence, RTL match, gate simulation | pass | pass | run 29, sign-off |
+| Liberty abstract against flat timing | within the tolerances of the integration notes | pass at SS and FF (nearest its limit: latest output change 9.18 ps against 9.41 ps at SS, `out_data[13]`; earliest output change 24.5 ps late against 30 ps, `out_channel[2]`) | run 29, `make abstract_check` |
+| Power on the workload | reported | 84.3 mW | run 29, sign-off |
 
-The RTL was frozen at commit c2a96fc (the 24-byte carry). Three changes
+The RTL was frozen at commit c2a96fc (the 24-byte carry). Four changes
 followed: commit a384297 samples CORR_EN at a frame's SOP word (review
-finding R18), and release 1.3 adds EVENT_EN and the two corrections above
-(commits 77e9b90 and e6ed68b, review findings R4, R5 and A1).
+finding R18), release 1.3 adds EVENT_EN and the two corrections above
+(commits 77e9b90 and e6ed68b, review findings R4, R5 and A1), and release
+1.4 widens the window of the two-tag top bytes (commit 12925fc, review
+finding R4).
 
 ## Open items
 
 | Item | State |
 |---|---|
-| `clock_transition` (tool) | Tried again on runs 28 and 28c with the command's version 1.6d: `clocks` judged the 5,454 register clock pins at TT only (worst 25.4 ps), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and finds 41.6 ps at SS and 35.3 ps at FF on run 28c |
-| Two-tag L2 frames with a late word 1 | Requirement not met, listed in the table of targets: the top correction bytes leave in word 0 before a late word 1 is seen, and no design within the fixed latency of at most 12 cycles can wait for a word that the interface lets arrive any number of cycles later |
+| `clock_transition` (tool) | Tried again with the command's version 1.6d on run 28c's database and on run 29: `clocks` judged the 5,453 register clock pins at TT only (worst 24.5 ps on run 29), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and finds 41.0 ps at SS and 36.8 ps at FF on run 29 |
+| Two-tag L2 frames with a late word 1 | Requirement not met, listed in the table of targets: with word 1 five or more cycles after the SOP word, the top correction bytes leave in word 0 before the rewrite word's correction add, and no design within the fixed latency of at most 12 cycles can wait for a word that the interface lets arrive any number of cycles later |
 | Kept transfer followed by a new setup phase | A master that follows a transfer kept selected through `presetn` with a new setup phase without dropping `apb_psel` gets an error for the new transfer too (Grodno-TC interface specification, section 6.2). It was simulated once outside the testbench, and no bench run checks it |
-| Flavour swaps and flop-driven slew misses | The flavour-swap procedure of the ECO stage (`flow/scripts/vt_swap.tcl`) stops on a slew miss whose driver is a flop, since it looks the driver up by its timing name (run 25c). Runs 28 and 28c reached their ECO stage with no slew miss, so the procedure did not run |
-| ECO repair round and the clock wires | Runs 19, 22, 24, 28 and 28c needed none. Written as FIXED while the round's router runs, the clock wires were left as they were in trial 19g; no sign-off run has taken this round yet |
+| Flavour swaps and flop-driven slew misses | The flavour-swap procedure of the ECO stage (`flow/scripts/vt_swap.tcl`) stops on a slew miss whose driver is a flop, since it looks the driver up by its timing name (run 25c). Run 29's three slew misses were driven by buffers, one of them at an output port, which the procedure now resolves (commit 4b32be5) |
+| ECO repair round and the clock wires | Runs 19, 22, 24, 28, 28c and 29 needed none. Run 29's ECO stage began one on a port slew miss that the swaps then could not mend, and was stopped in its route. Written as FIXED while the round's router runs, the clock wires were left as they were in trial 19g; no sign-off run has taken this round |
 | Duplicated code | `flow/scripts/trunks.tcl` and `flow/scripts/trunk_repair.tcl` each read the nets named in a detailed-route marker report with the same few lines; the revision 1.2 ECO's `eco1_route.tcl` repeats the wire walk of `clock_wire_shapes`, and `eco1_repair.tcl` the flavour-swap sequence of `eco.tcl`. They are left so, since those ECO scripts no longer run in the build |
 
-Known weaknesses: setup margins are small (+3.0 ps on runs 28 and 28c on loop B,
-+5.8 ps at `u_crc_check.s3_data_term[27]`); hold at FF is +8.3 ps; the
-latest output change of the abstract (8.64 ps against 9.41 ps at SS) and
-its earliest output change (26.3 ps against 30 ps) have little margin;
+Known weaknesses: setup margins are small (+5.2 ps on run 29 on loop B,
++7.0 ps on the S7 delta term, `u_rewrite.s7_changed_bits` to
+`u_crc_regen.s8_low_term`, which the global-route stage needed a closing
+repair to meet); hold at FF is +10.2 ps; the latest output change of the
+abstract (9.18 ps against 9.41 ps at SS, `out_data[13]`) and its earliest
+output change (24.5 ps against 30 ps) have little margin;
 the SRAM models are typical only, so paths through the macros, power and
 drop are estimates; the grid without M6 and M7 straps and with eight-row
 stacks leaves the chip 0.22% of the 2% on VDD (Grodno-TC integration
@@ -134,7 +141,8 @@ through the present clock phases, and its own check fails the run if the
 sweep stops straddling the limit; the trunk repair stage reroutes a trunk
 net that strays, and the leaf repair stage a leaf net, but the leaf
 repair's detailed route covers the whole die with every other net held
-(38 min on run 28c) and has run on one database only;
+(38 min on run 28c) and has mended one database only (run 29 had nothing
+to mend);
 the command's mutant draw leaves control survivor 105, a clock-gate
 enable term that no port shows, which the own gate-activity check
 catches (Grodno-TC verification report, section 3); the APB bridge
@@ -145,10 +153,10 @@ handshake flags clear (Grodno-TC implementation plan, section 5).
 
 The command's own notes limit its checks. DRC ran on 40 of the die's 200
 windows (another `--seed` draws others), and the markers of the rules that
-stock blocks also break were not judged (26,117 markers in 14 rules on runs 28 and 28c). LVS
+stock blocks also break were not judged (26,839 markers in 14 rules on run 29). LVS
 traces metal and vias from the GDS to the pins and extracts no device.
 The macros are black boxes taken as their LEF pins. Equivalence is not a
-full proof: in the `rtl` check 32 of 17,790 compare points (`u_crc_check.s3_data_term` bits) rest on 20,000 random cycles, the design is compared with scan_en and
+full proof: in the `rtl` check 32 of 17,787 compare points (`u_crc_check.s3_data_term` bits) rest on 20,000 random cycles, the design is compared with scan_en and
 scan_mode at 0 only, and the scan outputs are not compared. Power and drop
 use the macros' stated figures, and the workload's activity comes from a
 run without cell delays, so glitch power is left out. Paths through the
