@@ -22,7 +22,8 @@ and was continued in the same build folder after commits 3b0d76f (a closing
 setup repair in the global route stage) and 4b32be5 (flavour swaps at an
 output port). Each restart began at the changed stage, with every earlier
 stage up to date by its inputs' content. The block is signed off on that
-run: it passes the sign-off command (SIGNOFF PASS, 27 checks passed) and
+run: it passes the sign-off command (SIGNOFF PASS, 27 checks passed, and 28
+with the record of its figures compared by run 29b on the same build) and
 the project's clock report at SS and FF, with setup +5.2 ps at SS and hold
 +10.2 ps at FF.
 
