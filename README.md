@@ -73,7 +73,9 @@ which had sent the stage into its repair round. The testbench of the
 four-cycle window (commit 09facea) was in the checkout before the
 sign-off. The run wrote its figures to `runs/signoff.csv`, and run 29b,
 the sign-off command alone on run 29's build, compared them (Grodno-TC
-runs, section 2, runs 29 and 29b; `runs/run29_signoff.txt`).
+runs, section 2, runs 29 and 29b; `runs/run29_signoff.txt`). No single
+make has built 4b32be5 from synthesis, but every stage of run 29 ran on
+the inputs that 4b32be5 holds.
 
 ## Targets and results
 
