@@ -370,15 +370,16 @@ State                   Behaviour
                         ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are zero.
                         An access in progress in the core may or may not take effect,
                         and has taken effect or not before the first transfer after
-                        the release ends. No other access is performed in the reset.
-                        A transfer that was waiting when the reset took effect and
-                        that the master keeps selected ends after the release with
-                        ``apb_pslverr`` high and no further effect, as does any
-                        transfer that follows it while ``apb_psel`` stays high. A
-                        transfer that the master drops in the reset has no effect,
-                        and one set up later in the reset, after ``apb_psel`` was
-                        low, and kept is taken after the release. The
-                        APB reset leaves every register and counter unchanged.
+                        the release ends. No other access is performed in the reset. A
+                        transfer that was waiting when the reset took effect and that
+                        the master keeps selected ends after the release with
+                        ``apb_pslverr`` high and no further effect, as does one that
+                        the master sets up in its place in the reset without dropping
+                        ``apb_psel``. A transfer set up after it ends completes
+                        normally. A transfer that the master drops in the reset has no
+                        effect, and one set up later in the reset, after ``apb_psel``
+                        was low, and kept is taken after the release. The APB reset
+                        leaves every register and counter unchanged.
 ``rst_n`` asserted      ``out_valid`` and all egress outputs are zero, ingress words are
                         dropped, and registers and counters return to reset values. An
                         APB transfer that starts four or more ``pclk`` cycles after

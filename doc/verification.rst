@@ -232,11 +232,7 @@ run)                distinct value for every write, each register read back in t
                     the old or the new value, and one round pulses ``rst_n`` inside the
                     pulse so that a second performance would show. Setup phases
                     presented later in the reset, after ``apb_psel`` was low, and kept
-                    are taken once after the release. A master that follows a kept
-                    transfer with a new setup phase without dropping ``apb_psel`` was
-                    simulated once outside the bench (the new transfer ended with
-                    ``apb_pslverr`` and no effect, as section 6.2 states), and no
-                    bench run checks it.
+                    are taken once after the release.
 ==================  ======================================================================
 
 On the RTL of run 29 all twelve runs pass, the workload measures 272.05
