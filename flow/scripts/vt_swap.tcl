@@ -67,7 +67,8 @@ proc vt_swap_inst {name master} {
 # faster one flavour at a time. Returns the list of pins left over. The report
 # names an output port by the port's name, which get_pins does not find, so
 # each name is resolved as a pin or a port, and a port's net is taken from
-# its terminal.
+# its terminal. A driver's database instance is taken from its timing
+# object, since a flop's timing name lacks the escapes of its database name.
 proc vt_swap_slews {margin} {
     set clock_drivers [vt_clock_drivers]
     set left {}
@@ -97,12 +98,13 @@ proc vt_swap_slews {margin} {
             lappend left $pin
             continue
         }
-        set inst [get_full_name [get_cells -of_objects $driver]]
-        if {[dict exists $clock_drivers $inst]} {
+        set cell [get_cells -of_objects $driver]
+        set inst [get_full_name $cell]
+        set db_inst [sta::sta_to_db_inst $cell]
+        if {[dict exists $clock_drivers [$db_inst getName]]} {
             lappend left $pin
             continue
         }
-        set db_inst [[ord::get_db_block] findInst $inst]
         while {[get_property $object slew_max] > $limit - $margin} {
             set master [[$db_inst getMaster] getName]
             set next [vt_step $master faster]
@@ -158,9 +160,10 @@ proc vt_swap_paths {side margin} {
                 set arrival [get_property $point arrival]
                 if {[get_property $pin direction] eq "output" &&
                     [llength [set cell [get_cells -quiet -of_objects $pin]]]} {
-                    set inst [get_full_name $cell]
-                    if {$last_arrival ne "" && ![dict exists $clock_drivers $inst]} {
-                        lappend stages [list $inst [expr {$arrival - $last_arrival}]]
+                    set db_inst [sta::sta_to_db_inst $cell]
+                    if {$last_arrival ne "" && ![dict exists $clock_drivers [$db_inst getName]]} {
+                        lappend stages [list [get_full_name $cell] \
+                                            [expr {$arrival - $last_arrival}] $db_inst]
                     }
                 }
                 set last_arrival $arrival
@@ -175,7 +178,7 @@ proc vt_swap_paths {side margin} {
                     continue
                 }
                 dict set tried $inst,$side 1
-                set db_inst [[ord::get_db_block] findInst $inst]
+                set db_inst [lindex $stage 2]
                 set master [[$db_inst getMaster] getName]
                 set next [vt_step $master $direction]
                 if {$next eq ""} {
