@@ -32,7 +32,7 @@ one class of frame, as the table of targets states.
 | 1.1 | bc12c87 | 22, and 24 and 26 from an empty build folder | SIGNOFF PASS, 28 passed | passes at SS and FF | yes, withdrawn |
 | 1.2 (revision, ECO on 1.1) | 6084dd8 | 26 | SIGNOFF OPEN, 28 passed, `equiv` open on its tool row | passes at SS and FF | no, withdrawn |
 | 1.3 | 69a2fbd | 28 (to the route) and 28c | SIGNOFF PASS, 28 passed | passes at SS and FF | yes, replaced by 1.4 |
-| 1.4 | 4b32be5 | 29, and 29b for the record | SIGNOFF PASS, 27 passed with figures written (run 29), 28 passed with the record compared (run 29b) | passes at SS and FF | yes |
+| 1.4 | 4b32be5 | 29, and 29b for the record; 30 by one make from synthesis at add93d4 | SIGNOFF PASS, 27 passed with figures written (run 29), 28 passed with the record compared (runs 29b and 30) | passes at SS and FF | yes |
 
 Release 1.4 changes one thing against release 1.3. Word 0 of a changed
 two-tag L2 event frame takes the new top bytes of the correction when
@@ -73,14 +73,23 @@ which had sent the stage into its repair round. The testbench of the
 four-cycle window (commit 09facea) was in the checkout before the
 sign-off. The run wrote its figures to `runs/signoff.csv`, and run 29b,
 the sign-off command alone on run 29's build, compared them (Grodno-TC
-runs, section 2, runs 29 and 29b; `runs/run29_signoff.txt`). No single
-make has built 4b32be5 from synthesis, but every stage of run 29 ran on
-the inputs that 4b32be5 holds.
+runs, section 2, runs 29 and 29b; `runs/run29_signoff.txt`). Run 30 then
+built commit add93d4 by one `make signoff` from an empty build folder, from
+synthesis to the views, in 178 min. Against 4b32be5 that commit changes
+documents, records, a test case and the ECO stage's flavour-swap lookup,
+which run 29's ECO stage did not reach. Every stage database, the netlist,
+the LEF, the Liberty views, their constraints and the GDS (its record dates
+aside) came out equal to run 29's (`scripts/compare_builds.py`), and the
+sign-off command passed with the record compared, as did every own check
+and the abstract check (runs, section 2, run 30;
+`runs/run30_signoff.txt`).
 
 ## Targets and results
 
 Every figure below is release 1.4's, from run 29 (the sign-off command's
-function groups with the testbench of commit 09facea).
+function groups with the testbench of commit 09facea). Run 30, one make
+from synthesis at commit add93d4, gave the same databases and the same
+figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -121,7 +130,7 @@ finding R4).
 
 | Item | State |
 |---|---|
-| `clock_transition` (tool) | Tried again with the command's version 1.6d on run 28c's database and on run 29: `clocks` judged the 5,453 register clock pins at TT only (worst 24.5 ps on run 29), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and finds 41.0 ps at SS and 36.8 ps at FF on run 29 |
+| `clock_transition` (tool) | Tried again with the command's version 1.6d on run 28c's database and on runs 29 and 30: `clocks` judged the 5,453 register clock pins at TT only (worst 24.5 ps on both), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and finds 41.0 ps at SS and 36.8 ps at FF on runs 29 and 30 |
 | Two-tag L2 frames with a late word 1 | Requirement not met, listed in the table of targets: with word 1 five or more cycles after the SOP word, the top correction bytes leave in word 0 before the rewrite word's correction add, and no design within the fixed latency of at most 12 cycles can wait for a word that the interface lets arrive any number of cycles later |
 | Flavour-swap test needs a routed build | The ECO stage's flavour swaps (`flow/scripts/vt_swap.tcl`) look a driver up by its timing object, so a slew miss driven by a flop, whose timing name lacks its database name's escapes, is mended too. `tests/cases/vt_swap_flop_slew.tcl` loads one scan flop's net on a routed ECO database and fails unless that flop is swapped; it needs a routed back end, so neither CI nor make runs it. It passed on run 29's database, and the procedure of release 1.4 stops on it with `invalid command name "NULL"` |
 | ECO repair round and the clock wires | Runs 19, 22, 24, 28, 28c and 29 needed none. Run 29's ECO stage began one on a port slew miss that the swaps then could not mend, and was stopped in its route. Written as FIXED while the round's router runs, the clock wires were left as they were in trial 19g; no sign-off run has taken this round |
@@ -186,6 +195,7 @@ The test command of CI is `.ci/run`, which calls `make ci`.
 | `make abstract_check` | Liberty abstracts against flat timing at SS and FF |
 | `python3 scripts/integration_tables.py build/checks/abstract_check build/back/views` | Tables of the integration notes' sections 4, 5 and 6.2 from the abstract check's files and the Liberty models; stops on a missing file, an unparsed line or a port in no group |
 | `make slew_estimate` | Global-route slew estimate against the first extraction |
+| `python3 scripts/compare_builds.py A B` | Stage databases, netlist, LEF, views and GDS (record dates aside) of two build folders by content; exits 1 on a difference and 2 on a missing or unreadable file |
 
 ## Documents
 
