@@ -34,6 +34,67 @@ proc pin_boxes {net} {
     return $boxes
 }
 
+# Nets of the given dict with wire pieces off the layers in keep, counted by
+# piece, as the clock-layer report finds them. Vias are passed. A piece on
+# a layer in near (every layer when near is "*") is passed too where it lies
+# wholly within 1 um of one of the net's own pins, the reach of pin access.
+proc wire_strays {nets keep near} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu 1.0]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    set strays [dict create]
+    dict for {name class} $nets {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set pins [pin_boxes $net]
+        set walk [odb::dbWirePathItr]
+        $walk begin $wire
+        while {[$walk getNextPath $path]} {
+            while {[$walk getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {[$shape isVia]} {
+                    continue
+                }
+                set layer [[$shape getTechLayer] getName]
+                if {$layer in $keep} {
+                    continue
+                }
+                set box [$shape getBox]
+                set near_pin 0
+                foreach pin [expr {$near eq "*" || $layer in $near ? $pins : {}}] {
+                    lassign $pin x0 y0 x1 y1
+                    if {[$box xMin] >= $x0 - $reach && [$box xMax] <= $x1 + $reach &&
+                        [$box yMin] >= $y0 - $reach && [$box yMax] <= $y1 + $reach} {
+                        set near_pin 1
+                        break
+                    }
+                }
+                if {!$near_pin} {
+                    dict incr strays $name
+                }
+            }
+        }
+    }
+    return $strays
+}
+
+# Nets named in a detailed route's marker report, as a dict
+proc marker_nets {file} {
+    set named [dict create]
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+            dict set named $name 1
+        }
+    }
+    close $stream
+    return $named
+}
+
 # Gap between two boxes, the larger of the gaps across x and across y
 proc box_gap {a b} {
     lassign $a ax0 ay0 ax1 ay1

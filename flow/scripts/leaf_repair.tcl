@@ -24,47 +24,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Leaf nets with a piece above M5, or on M1 beyond pin access
 proc leaf_strays {leaves} {
-    set block [ord::get_db_block]
-    set reach [ord::microns_to_dbu 1.0]
-    set path [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    set strays [dict create]
-    dict for {name class} $leaves {
-        set net [$block findNet $name]
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        set pins [pin_boxes $net]
-        set walk [odb::dbWirePathItr]
-        $walk begin $wire
-        while {[$walk getNextPath $path]} {
-            while {[$walk getNextShape $piece]} {
-                set shape [$piece cget -shape]
-                if {[$shape isVia]} {
-                    continue
-                }
-                set layer [[$shape getTechLayer] getName]
-                if {$layer in {M2 M3 M4 M5}} {
-                    continue
-                }
-                set box [$shape getBox]
-                set near 0
-                foreach pin [expr {$layer eq "M1" ? $pins : {}}] {
-                    lassign $pin x0 y0 x1 y1
-                    if {[$box xMin] >= $x0 - $reach && [$box xMax] <= $x1 + $reach &&
-                        [$box yMin] >= $y0 - $reach && [$box yMax] <= $y1 + $reach} {
-                        set near 1
-                        break
-                    }
-                }
-                if {!$near} {
-                    dict incr strays $name
-                }
-            }
-        }
-    }
-    return $strays
+    return [wire_strays $leaves {M2 M3 M4 M5} {M1}]
 }
 
 set leaves [dict filter [clock_net_classes] value leaf]

@@ -24,43 +24,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Trunk nets with a piece off M6 and M7 beyond pin access
 proc trunk_strays {trunks} {
-    set block [ord::get_db_block]
-    set reach [ord::microns_to_dbu 1.0]
-    set path [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    set strays [dict create]
-    dict for {name class} $trunks {
-        set net [$block findNet $name]
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        set pins [pin_boxes $net]
-        set walk [odb::dbWirePathItr]
-        $walk begin $wire
-        while {[$walk getNextPath $path]} {
-            while {[$walk getNextShape $piece]} {
-                set shape [$piece cget -shape]
-                if {[$shape isVia] || [[$shape getTechLayer] getName] in {M6 M7}} {
-                    continue
-                }
-                set box [$shape getBox]
-                set near 0
-                foreach pin $pins {
-                    lassign $pin x0 y0 x1 y1
-                    if {[$box xMin] >= $x0 - $reach && [$box xMax] <= $x1 + $reach &&
-                        [$box yMin] >= $y0 - $reach && [$box yMax] <= $y1 + $reach} {
-                        set near 1
-                        break
-                    }
-                }
-                if {!$near} {
-                    dict incr strays $name
-                }
-            }
-        }
-    }
-    return $strays
+    return [wire_strays $trunks {M6 M7} *]
 }
 
 set trunks [dict filter [clock_net_classes] value trunk]
@@ -96,13 +60,7 @@ if {[dict size $strays]} {
 
     set named [dict create]
     if {$violations} {
-        set stream [open $back_dir/12_trunk_repair_drc.rpt]
-        while {[gets $stream line] >= 0} {
-            foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-                dict set named $name 1
-            }
-        }
-        close $stream
+        set named [marker_nets $back_dir/12_trunk_repair_drc.rpt]
     }
     set left {}
     dict for {name class} $again {

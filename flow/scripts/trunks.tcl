@@ -50,13 +50,7 @@ restore_nets $aside
 # Nets named by the trunk route's violations
 set named [dict create]
 if {$trunk_violations} {
-    set stream [open $back_dir/12_trunks_drc.rpt]
-    while {[gets $stream line] >= 0} {
-        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-            dict set named $name 1
-        }
-    }
-    close $stream
+    set named [marker_nets $back_dir/12_trunks_drc.rpt]
 }
 set fixed {}
 set left {}
