@@ -80,9 +80,18 @@ if {$repair && ($setup < 0 || $hold < 0 || $slews > 0)} {
     }
 
     global_route -start_incremental
-    # The repair times the nets it builds on estimates, which fall short of
-    # the extracted slew on long nets, so slew keeps 10% in hand.
+    # The nets that the repair changes lose their extracted parasitics and
+    # are timed on placement estimates; the rest keep the SPEF. With no
+    # source set, the repair timed them on wire-load models, which carry no
+    # wire here (EST-0027 on trial 30a). The estimates fall short of the
+    # extracted slew on long nets, so slew keeps 10% in hand. Output ports
+    # that the repair leaves over the limit get stronger drivers.
+    est::set_parasitics_src placement
     repair_design_all -slew_margin 10 -cap_margin 5
+    set ports_left [step_up_port_drivers 10]
+    if {[llength $ports_left]} {
+        puts "eco: ports still over the slew limit: $ports_left"
+    }
     repair_timing -setup -setup_margin 2 -skip_last_gasp
     repair_hold -hold_margin 4 -max_buffer_percent 5
 

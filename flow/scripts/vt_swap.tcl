@@ -6,7 +6,9 @@
 # it was routed. A swap is kept only where it mends the miss that it was
 # tried for and leaves every other check no worse; otherwise it is undone.
 # Cells that drive a clock net are never swapped, so the trees keep their
-# delays. The procedures need clock_nets.tcl.
+# delays. For the ECO stage's repair round, which legalizes and routes again
+# what it changes, an output port over its slew limit may also get a
+# stronger driver. The procedures need clock_nets.tcl.
 
 # Flavour one step faster or slower, or "" at the end of the range
 proc vt_step {master_name direction} {
@@ -63,15 +65,18 @@ proc vt_swap_inst {name master} {
     replace_cell $name [lindex [get_lib_cells */$master] 0]
 }
 
-# Slew: each pin over the limit (less the margin, in ps) gets its driver made
-# faster one flavour at a time. Returns the list of pins left over. The report
-# names an output port by the port's name, which get_pins does not find, so
-# each name is resolved as a pin or a port, and a port's net is taken from
-# its terminal. A driver's database instance is taken from its timing
-# object, since a flop's timing name lacks the escapes of its database name.
-proc vt_swap_slews {margin} {
-    set clock_drivers [vt_clock_drivers]
-    set left {}
+# Worst slew at a pin or port over both edges, in ps. The slew_max
+# property of an output port reads its falling slew alone: out_data[13] on
+# trial 30a's database read 111.1 ps where the rising slew, which the limit
+# check takes, was 140.9 ps. Both edges are therefore read.
+proc worst_slew {object} {
+    return [expr {max([get_property $object slew_max_rise], [get_property $object slew_max_fall])}]
+}
+
+# Pins and ports over their slew limit, as a flat list of name and limit,
+# read from the limit check's report. A line that the pattern does not read,
+# or a count that differs from the check's own, stops the stage.
+proc slew_violators {} {
     tee -quiet -variable text {report_check_types -max_slew -violators -digits 3}
     set pins {}
     foreach line [split $text \n] {
@@ -85,16 +90,38 @@ proc vt_swap_slews {margin} {
     if {[llength $pins] / 2 != [sta::max_slew_violation_count]} {
         error "vt_swap: [expr {[llength $pins] / 2}] slew lines read for [sta::max_slew_violation_count] violations"
     }
-    foreach {pin limit} $pins {
-        set object [sta::get_port_pin_error "slew pin" $pin]
-        set bterm [[ord::get_db_block] findBTerm $pin]
-        if {$bterm ne "NULL"} {
-            set net [get_nets [[$bterm getNet] getName]]
-        } else {
-            set net [get_nets -of_objects $object]
-        }
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} {
+    return $pins
+}
+
+# The timing object of a name in the slew report and the driver pin of its
+# net, or "" where the net has no single driver. The report names an output
+# port by the port's name, which get_pins does not find, so each name is
+# resolved as a pin or a port, and a port's net is taken from its terminal.
+proc slew_driver {pin} {
+    set object [sta::get_port_pin_error "slew pin" $pin]
+    set bterm [[ord::get_db_block] findBTerm $pin]
+    if {$bterm ne "NULL"} {
+        set net [get_nets [[$bterm getNet] getName]]
+    } else {
+        set net [get_nets -of_objects $object]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return [list $object ""]
+    }
+    return [list $object $driver]
+}
+
+# Slew: each pin over the limit (less the margin, in ps) gets its driver made
+# faster one flavour at a time. Returns the list of pins left over. A
+# driver's database instance is taken from its timing object, since a flop's
+# timing name lacks the escapes of its database name.
+proc vt_swap_slews {margin} {
+    set clock_drivers [vt_clock_drivers]
+    set left {}
+    foreach {pin limit} [slew_violators] {
+        lassign [slew_driver $pin] object driver
+        if {$driver eq ""} {
             lappend left $pin
             continue
         }
@@ -105,7 +132,7 @@ proc vt_swap_slews {margin} {
             lappend left $pin
             continue
         }
-        while {[get_property $object slew_max] > $limit - $margin} {
+        while {[worst_slew $object] > $limit - $margin} {
             set master [[$db_inst getMaster] getName]
             set next [vt_step $master faster]
             if {$next eq ""} {
@@ -121,7 +148,95 @@ proc vt_swap_slews {margin} {
             }
             puts "vt_swap: $inst $master -> $next for the slew at $pin"
         }
-        if {[get_property $object slew_max] > $limit} {
+        if {[worst_slew $object] > $limit} {
+            lappend left $pin
+        }
+    }
+    return $left
+}
+
+# Buffers or inverters of the kit in one flavour, weakest first, by the
+# drive in their names (x4 before x4f before x5), with the cells of the
+# don't-use list left out
+proc drive_sizes {family flavour} {
+    global dont_use_cells
+    set sizes {}
+    foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$flavour] {
+        set name [get_name $cell]
+        if {![regexp "^${family}x(\\d+)(f?)_ASAP7_75t_$flavour\$" $name -> drive fast]} {
+            continue
+        }
+        set banned 0
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern $name]} {
+                set banned 1
+            }
+        }
+        if {!$banned} {
+            lappend sizes [list $drive [expr {$fast eq "f"}] $name]
+        }
+    }
+    # lsort is stable, so the second sort keeps x4 before x4f.
+    set order {}
+    foreach size [lsort -integer -index 0 [lsort -integer -index 1 [lsort -unique -index 2 $sizes]]] {
+        lappend order [lindex $size 2]
+    }
+    return $order
+}
+
+# The next stronger buffer or inverter in the flavour of a master, or "" at
+# the end of the range or for any other cell
+proc drive_step {master_name} {
+    if {![regexp {^(BUF|INV)x\d+f?_ASAP7_75t_(R|L|SL)$} $master_name -> family flavour]} {
+        return ""
+    }
+    set sizes [drive_sizes $family $flavour]
+    set index [lsearch -exact $sizes $master_name]
+    if {$index < 0 || $index + 1 >= [llength $sizes]} {
+        return ""
+    }
+    return [lindex $sizes [expr {$index + 1}]]
+}
+
+# Output ports over their slew limit: the driver, a buffer or an inverter,
+# is made one size stronger at a time, in its own flavour, until the port's
+# slew on the session's parasitics lies within margin percent of the limit.
+# repair_design sizes a driver toward the kit's target slew and does not hold
+# a port to its limit: on trial 30a it left out_data[13] at 85 ps against
+# 75 ps on placement estimates and counted nothing left. The resized cells
+# need legalizing and their nets a new route. Returns the ports still over
+# the limit.
+proc step_up_port_drivers {margin} {
+    set clock_drivers [vt_clock_drivers]
+    set block [ord::get_db_block]
+    set left {}
+    foreach {pin limit} [slew_violators] {
+        if {[$block findBTerm $pin] eq "NULL"} {
+            continue
+        }
+        lassign [slew_driver $pin] object driver
+        if {$driver eq ""} {
+            lappend left $pin
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set db_inst [sta::sta_to_db_inst $cell]
+        if {[dict exists $clock_drivers [$db_inst getName]]} {
+            lappend left $pin
+            continue
+        }
+        set target [expr {$limit * (1.0 - $margin / 100.0)}]
+        while {[worst_slew $object] > $target} {
+            set master [[$db_inst getMaster] getName]
+            set next [drive_step $master]
+            if {$next eq ""} {
+                break
+            }
+            replace_cell $cell [lindex [get_lib_cells */$next] 0]
+            puts [format "eco: %s %s -> %s for the slew at %s, now %.1f ps" \
+                      [get_full_name $cell] $master $next $pin [worst_slew $object]]
+        }
+        if {[worst_slew $object] > $limit} {
             lappend left $pin
         }
     }
