@@ -406,10 +406,15 @@ ROUTED wires, its repair passes changed 78 clock nets and raised the trunk
 pieces off M6 and M7 from 55 to 116 (trial 19f), and held as FIXED they
 changed none and the route ended clean (trial 19g). The stage counts the
 clock nets and shapes that the route changed, and the clock report judges
-the result. The round's repair runs with no estimated parasitics
-(wire-load models), so it mends a miss of a cell's own drive but not one
-that a wire makes: on trial 30a a port slew miss outlasted two rounds,
-each a whole signal route, and the sign-off failed on it.
+the result. The nets that the round's repair changes are timed on
+placement estimates while every other net keeps its extracted parasitics.
+The repair sizes a driver toward the kit's target slew, not toward a
+port's limit, so an output port that it leaves over the limit gets a
+stronger buffer or inverter of the same flavour, one size at a time, until
+its estimate lies 10% inside the limit. With neither, the repair timed the
+nets it changed on wire-load models with no wire, and on trial 30a a port
+slew miss outlasted two rounds, each a whole signal route; with both, on
+trial 30b, one round mended the same miss (59.5 ps extracted against 75).
 Two other forms of the round failed. One held the clock nets as special
 wiring, against which the router checks no corner-spacing or end-of-line
 rule, and on run 14 it left 154 places where signal wires came too close

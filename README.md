@@ -133,7 +133,7 @@ finding R4).
 | `clock_transition` (tool) | Tried again with the command's version 1.6d on run 28c's database and on runs 29 and 30: `clocks` judged the 5,453 register clock pins at TT only (worst 24.5 ps on both), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and finds 41.0 ps at SS and 36.8 ps at FF on runs 29 and 30 |
 | Two-tag L2 frames with a late word 1 | Requirement not met, listed in the table of targets: with word 1 five or more cycles after the SOP word, the top correction bytes leave in word 0 before the rewrite word's correction add, and no design within the fixed latency of at most 12 cycles can wait for a word that the interface lets arrive any number of cycles later |
 | Flavour-swap test needs a routed build | The ECO stage's flavour swaps (`flow/scripts/vt_swap.tcl`) look a driver up by its timing object, so a slew miss driven by a flop, whose timing name lacks its database name's escapes, is mended too. `tests/cases/vt_swap_flop_slew.tcl` loads one scan flop's net on a routed ECO database and fails unless that flop is swapped; it needs a routed back end, so neither CI nor make runs it. It passed on run 29's database, and the procedure of release 1.4 stops on it with `invalid command name "NULL"` |
-| ECO repair round | Runs 19, 22, 24, 28, 28c, 29 and 30 needed none. Trial 30a forced it on a copy of run 30's build with a port buffer cut to BUFx2 (`tests/cases/eco_round_miss.tcl`): each of two rounds routed every signal net again to no violation (41 and 54 min) with the clock wires held FIXED and unchanged, but the port slew at `out_data[13]` stayed at 78.2 ps against 75, and the sign-off command's `electrical` check failed on it. The round's repair runs with no estimated parasitics (EST-0027, wire-load models), so it does not see a slew miss that a wire makes; no sign-off run has passed with the round |
+| ECO repair round | Runs 19, 22, 24, 28, 28c, 29 and 30 needed none, so no sign-off run has passed through it. It has mended one forced miss: on trial 30b, a copy of run 30's build with the `out_data[13]` buffer cut to BUFx2 (`tests/cases/eco_round_miss.tcl`), one round stepped the buffer to BUFx8, routed every signal net again to no violation in 46 min with the clock wires held FIXED and unchanged, and left the port at 59.5 ps; the sign-off command's `electrical`, `slack`, `routing` and `drc` checks passed on the result. Trial 30a, before the round timed its changed nets on placement estimates, left the same port at 78.2 ps after two rounds. Each round costs a whole signal route |
 | Duplicated code | The revision 1.2 ECO's `eco1_route.tcl` repeats the wire walk of `clock_wire_shapes`, and `eco1_repair.tcl` the flavour-swap sequence of `eco.tcl`. They are left so, since those ECO scripts no longer run in the build. `scripts/clock_layers.tcl` keeps its own walk of the clock wires, so that the layer rule that it judges by is not the flow's code (it does read the flow's clock-net classes) |
 
 Known weaknesses: setup margins are small (+5.2 ps on run 29 on loop B,
