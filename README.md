@@ -32,7 +32,7 @@ one class of frame, as the table of targets states.
 | 1.1 | bc12c87 | 22, and 24 and 26 from an empty build folder | SIGNOFF PASS, 28 passed | passes at SS and FF | yes, withdrawn |
 | 1.2 (revision, ECO on 1.1) | 6084dd8 | 26 | SIGNOFF OPEN, 28 passed, `equiv` open on its tool row | passes at SS and FF | no, withdrawn |
 | 1.3 | 69a2fbd | 28 (to the route) and 28c | SIGNOFF PASS, 28 passed | passes at SS and FF | yes, replaced by 1.4 |
-| 1.4 | 4b32be5 | 29, and 29b for the record; 30 by one make from synthesis at add93d4 | SIGNOFF PASS, 27 passed with figures written (run 29), 28 passed with the record compared (runs 29b and 30) | passes at SS and FF | yes |
+| 1.4 | 4b32be5 | 29, and 29b for the record; 30 by one make from synthesis at add93d4; 31 from the trunk route at 151bbe6 | SIGNOFF PASS, 27 passed with figures written (run 29), 28 passed with the record compared (runs 29b, 30 and 31) | passes at SS and FF | yes |
 
 Release 1.4 changes one thing against release 1.3. Word 0 of a changed
 two-tag L2 event frame takes the new top bytes of the correction when
@@ -82,14 +82,24 @@ the LEF, the Liberty views, their constraints and the GDS (its record dates
 aside) came out equal to run 29's (`scripts/compare_builds.py`), and the
 sign-off command passed with the record compared, as did every own check
 and the abstract check (runs, section 2, run 30;
-`runs/run30_signoff.txt`).
+`runs/run30_signoff.txt`). Commit 151bbe6 changes the scripts of the
+route stages from the trunk route on (one procedure for the clock wires'
+layer rule and one for a marker report, where each stage had its own
+copy) and the ECO stage's repair round, which the release does not take.
+Run 31 was `make signoff` in a clean checkout of that commit on a copy of
+run 30's build folder: the stages from the trunk route to the ECO stage
+ran again, every later stage was up to date by its inputs' content, every
+file that `scripts/compare_builds.py` compares came out equal to run 30's,
+and the sign-off command passed with the record compared, as did every
+own check and the abstract check (runs, section 2, run 31;
+`runs/run31_signoff.txt`).
 
 ## Targets and results
 
 Every figure below is release 1.4's, from run 29 (the sign-off command's
 function groups with the testbench of commit 09facea). Run 30, one make
-from synthesis at commit add93d4, gave the same databases and the same
-figures.
+from synthesis at commit add93d4, and run 31, from the trunk route at
+commit 151bbe6, gave the same databases and the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -133,7 +143,7 @@ finding R4).
 | `clock_transition` (tool) | Tried again with the command's version 1.6d on run 28c's database and on runs 29 and 30: `clocks` judged the 5,453 register clock pins at TT only (worst 24.5 ps on both), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and finds 41.0 ps at SS and 36.8 ps at FF on runs 29 and 30 |
 | Two-tag L2 frames with a late word 1 | Requirement not met, listed in the table of targets: with word 1 five or more cycles after the SOP word, the top correction bytes leave in word 0 before the rewrite word's correction add, and no design within the fixed latency of at most 12 cycles can wait for a word that the interface lets arrive any number of cycles later |
 | Flavour-swap test needs a routed build | The ECO stage's flavour swaps (`flow/scripts/vt_swap.tcl`) look a driver up by its timing object, so a slew miss driven by a flop, whose timing name lacks its database name's escapes, is mended too. `tests/cases/vt_swap_flop_slew.tcl` loads one scan flop's net on a routed ECO database and fails unless that flop is swapped; it needs a routed back end, so neither CI nor make runs it. It passed on run 29's database, and the procedure of release 1.4 stops on it with `invalid command name "NULL"` |
-| ECO repair round | Runs 19, 22, 24, 28, 28c, 29 and 30 needed none, so no sign-off run has passed through it. It has mended one forced miss: on trial 30b, a copy of run 30's build with the `out_data[13]` buffer cut to BUFx2 (`tests/cases/eco_round_miss.tcl`), one round stepped the buffer to BUFx8, routed every signal net again to no violation in 46 min with the clock wires held FIXED and unchanged, and left the port at 59.5 ps; the sign-off command's `electrical`, `slack`, `routing` and `drc` checks passed on the result. Trial 30a, before the round timed its changed nets on placement estimates, left the same port at 78.2 ps after two rounds. Each round costs a whole signal route |
+| ECO repair round | Runs 19, 22, 24, 28, 28c, 29, 30 and 31 needed none, so no sign-off run has passed through it. It has mended one forced miss: on trial 30b, a copy of run 30's build with the `out_data[13]` buffer cut to BUFx2 (`tests/cases/eco_round_miss.tcl`), one round stepped the buffer to BUFx8, routed every signal net again to no violation in 46 min with the clock wires held FIXED and unchanged, and left the port at 59.5 ps; the sign-off command's `electrical`, `slack`, `routing` and `drc` checks passed on the result. Trial 30a, before the round timed its changed nets on placement estimates, left the same port at 78.2 ps after two rounds. Each round costs a whole signal route |
 | Duplicated code | The revision 1.2 ECO's `eco1_route.tcl` repeats the wire walk of `clock_wire_shapes`, and `eco1_repair.tcl` the flavour-swap sequence of `eco.tcl`. They are left so, since those ECO scripts no longer run in the build. `scripts/clock_layers.tcl` keeps its own walk of the clock wires, so that the layer rule that it judges by is not the flow's code (it does read the flow's clock-net classes) |
 
 Known weaknesses: setup margins are small (+5.2 ps on run 29 on loop B,
