@@ -144,7 +144,7 @@ finding R4).
 | Two-tag L2 frames with a late word 1 | Requirement not met, listed in the table of targets: with word 1 five or more cycles after the SOP word, the top correction bytes leave in word 0 before the rewrite word's correction add, and no design within the fixed latency of at most 12 cycles can wait for a word that the interface lets arrive any number of cycles later |
 | Flavour-swap test needs a routed build | The ECO stage's flavour swaps (`flow/scripts/vt_swap.tcl`) look a driver up by its timing object, so a slew miss driven by a flop, whose timing name lacks its database name's escapes, is mended too. `tests/cases/vt_swap_flop_slew.tcl` loads one scan flop's net on a routed ECO database and fails unless that flop is swapped; it needs a routed back end, so neither CI nor make runs it. It passed on run 29's database, and the procedure of release 1.4 stops on it with `invalid command name "NULL"` |
 | ECO repair round | Runs 19, 22, 24, 28, 28c, 29, 30 and 31 needed none, so no sign-off run has passed through it. It has mended one forced miss: on trial 30b, a copy of run 30's build with the `out_data[13]` buffer cut to BUFx2 (`tests/cases/eco_round_miss.tcl`), one round stepped the buffer to BUFx8, routed every signal net again to no violation in 46 min with the clock wires held FIXED and unchanged, and left the port at 59.5 ps; the sign-off command's `electrical`, `slack`, `routing` and `drc` checks passed on the result. Trial 30a, before the round timed its changed nets on placement estimates, left the same port at 78.2 ps after two rounds. Each round costs a whole signal route |
-| Duplicated code | The revision 1.2 ECO's `eco1_route.tcl` repeats the wire walk of `clock_wire_shapes`, and `eco1_repair.tcl` the flavour-swap sequence of `eco.tcl`. They are left so, since those ECO scripts no longer run in the build. `scripts/clock_layers.tcl` keeps its own walk of the clock wires, so that the layer rule that it judges by is not the flow's code (it does read the flow's clock-net classes) |
+| Duplicated code | The revision 1.2 ECO's `eco1_route.tcl` repeats the wire walk of `clock_wire_shapes`, `eco1_place.tcl` the first lines of the wire walk of `wire_strays`, and `eco1_repair.tcl` the flavour-swap sequence of `eco.tcl`. They are left so, since those ECO scripts no longer run in the build. `scripts/clock_layers.tcl` keeps its own walk of the clock wires, so that the layer rule that it judges by is not the flow's code (it does read the flow's clock-net classes) |
 
 Known weaknesses: setup margins are small (+5.2 ps on run 29 on loop B,
 +7.0 ps on the S7 delta term, `u_rewrite.s7_changed_bits` to
