@@ -289,9 +289,15 @@ The model has the following limits, which the chip must allow for.
   and 15.42 ps late at FF (run 29). The chip adds 30 ps of hold margin on
   paths launched at the block's outputs, or times them with the flat
   netlist.
-* The arcs take a sharp edge at ``clk`` and ``pclk``. With the SDC's
-  drivers the flat block's outputs are up to 9.18 ps later on ``clk`` and
-  9.50 ps later on ``pclk`` at SS (run 29).
+* The arcs take a sharp edge at ``clk`` and ``pclk``, and the model gives
+  each clock pin as a lumped capacitance (13.62 fF on ``clk``). With the
+  SDC's drivers the flat block's outputs are up to 9.18 ps later on
+  ``clk`` and 9.50 ps later on ``pclk`` at SS (run 29). At ``out_data[13]``,
+  5.66 ps of the 9.18 ps lie before the root buffer ``clkbuf_0_clk``,
+  which the 83 um root net from the ``clk`` pin reaches at 17.18 ps in the
+  flat block, against 11.52 ps for the driver into the lumped pin; the
+  rest lie inside the arc (run 31, whose database equals run 29's;
+  ``tests/cases/abstract_port_path.tcl``).
 * ``scan_en`` and ``scan_mode`` have no arcs, because they are constant in
   functional mode. Scan shift is timed with the flat netlist, its SPEF and
   ``constraints/scan_shift.sdc``.

@@ -140,10 +140,10 @@ finding R4).
 
 | Item | State |
 |---|---|
-| `clock_transition` (tool) | Tried again with the command's version 1.6d on run 28c's database and on runs 29 and 30: `clocks` judged the 5,453 register clock pins at TT only (worst 24.5 ps on both), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and finds 41.0 ps at SS and 36.8 ps at FF on runs 29 and 30 |
+| `clock_transition` (tool) | Tried again with the command's version 1.6d on run 28c's database and on runs 29, 30 and 31 (on run 31 twice, the second time by `--only clocks,electrical`): `clocks` judged the 5,453 register clock pins at TT only (worst 24.5 ps on each), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and finds 41.0 ps at SS and 36.8 ps at FF on runs 29 to 31 |
 | Two-tag L2 frames with a late word 1 | Requirement not met, listed in the table of targets: with word 1 five or more cycles after the SOP word, the top correction bytes leave in word 0 before the rewrite word's correction add, and no design within the fixed latency of at most 12 cycles can wait for a word that the interface lets arrive any number of cycles later |
 | Flavour-swap test needs a routed build | The ECO stage's flavour swaps (`flow/scripts/vt_swap.tcl`) look a driver up by its timing object, so a slew miss driven by a flop, whose timing name lacks its database name's escapes, is mended too. `tests/cases/vt_swap_flop_slew.tcl` loads one scan flop's net on a routed ECO database and fails unless that flop is swapped; it needs a routed back end, so neither CI nor make runs it. It passed on run 29's database, and the procedure of release 1.4 stops on it with `invalid command name "NULL"` |
-| ECO repair round | Runs 19, 22, 24, 28, 28c, 29, 30 and 31 needed none, so no sign-off run has passed through it. It has mended one forced miss: on trial 30b, a copy of run 30's build with the `out_data[13]` buffer cut to BUFx2 (`tests/cases/eco_round_miss.tcl`), one round stepped the buffer to BUFx8, routed every signal net again to no violation in 46 min with the clock wires held FIXED and unchanged, and left the port at 59.5 ps; the sign-off command's `electrical`, `slack`, `routing` and `drc` checks passed on the result. Trial 30a, before the round timed its changed nets on placement estimates, left the same port at 78.2 ps after two rounds. Each round costs a whole signal route |
+| ECO repair round | Runs 19, 22, 24, 28, 28c, 29, 30 and 31 needed none, so no release build has passed through it. It has mended one forced miss: on trial 30b, a copy of run 30's build with the `out_data[13]` buffer cut to BUFx2 (`tests/cases/eco_round_miss.tcl`), one round stepped the buffer to BUFx8, routed every signal net again to no violation in 46 min with the clock wires held FIXED and unchanged, and left the port at 59.5 ps; on trial 30c every check of `scripts/signoff_all.sh` passed on the result (`SIGNOFF PASS grodno_tc: 28 passed` with the record compared, setup +4.6 ps, hold +10.0 ps, and every own check), but the abstract check failed at SS: the model gives the latest change of `out_data[13]`, whose driver the round had stepped up, 10.50 ps early against 9.41 ps. `make signoff` does not run the abstract check, so a run that takes the round needs `make abstract_check` before its views are handed on. Trial 30a, before the round timed its changed nets on placement estimates, left the same port at 78.2 ps after two rounds. Each round costs a whole signal route |
 | Duplicated code | The revision 1.2 ECO's `eco1_route.tcl` repeats the wire walk of `clock_wire_shapes`, `eco1_place.tcl` the first lines of the wire walk of `wire_strays`, and `eco1_repair.tcl` the flavour-swap sequence of `eco.tcl`. They are left so, since those ECO scripts no longer run in the build. `scripts/clock_layers.tcl` keeps its own walk of the clock wires, so that the layer rule that it judges by is not the flow's code (it does read the flow's clock-net classes) |
 
 Known weaknesses: setup margins are small (+5.2 ps on run 29 on loop B,
@@ -151,7 +151,10 @@ Known weaknesses: setup margins are small (+5.2 ps on run 29 on loop B,
 `u_crc_regen.s8_low_term`, which the global-route stage needed a closing
 repair to meet); hold at FF is +10.2 ps; the latest output change of the
 abstract (9.18 ps against 9.41 ps at SS, `out_data[13]`) and its earliest
-output change (24.5 ps against 30 ps) have little margin;
+output change (24.5 ps against 30 ps) have little margin, and 5.66 ps of
+the 9.18 ps come from the 83 um root net between the `clk` pin and the
+root buffer, which the model gives the chip as a lumped pin capacitance
+(Grodno-TC runs, section 2, trial 30c);
 the SRAM models are typical only, so paths through the macros, power and
 drop are estimates; the grid without M6 and M7 straps and with eight-row
 stacks leaves the chip 0.22% of the 2% on VDD (Grodno-TC integration
@@ -205,6 +208,7 @@ The test command of CI is `.ci/run`, which calls `make ci`.
 | `make abstract_check` | Liberty abstracts against flat timing at SS and FF |
 | `python3 scripts/integration_tables.py build/checks/abstract_check build/back/views` | Tables of the integration notes' sections 4, 5 and 6.2 from the abstract check's files and the Liberty models; stops on a missing file, an unparsed line or a port in no group |
 | `make slew_estimate` | Global-route slew estimate against the first extraction |
+| `ABSTRACT_VIEW=flat ABSTRACT_CORNER=slow ABSTRACT_OUT=/tmp/flat.tsv openroad -no_init -exit tests/cases/abstract_port_path.tcl` | Latest rising and falling paths to one output port (`ABSTRACT_PORT`, default `out_data[13]`) in a session of the abstract check, flat or (`ABSTRACT_VIEW=abstract`) by the model, with the clock path expanded; stops on an unknown port |
 | `python3 scripts/compare_builds.py A B` | Stage databases, netlist, LEF, views and GDS (record dates aside) of two build folders by content; exits 1 on a difference and 2 on a missing or unreadable file |
 
 ## Documents
