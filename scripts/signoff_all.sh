@@ -12,7 +12,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-all_checks=(signoff clock_slow clock_fast scan_flush reset_x gate_activity targets worst_paths)
+all_checks=(signoff clock_slow clock_fast scan_flush reset_x gate_activity targets worst_paths abstract)
 back=${BACK_DIR:-build/back}
 out=build/signoff
 config=${SIGNOFF_CONFIG:-signoff/grodno_tc.toml}
@@ -121,6 +121,17 @@ for name in "${checks[@]}"; do
       verdict='^worst_paths: (PASS|FAIL)'
       command=(env BACK_DIR="$back" WORST_PATHS_OUT="$out/worst_paths.txt" WORST_PATHS_THREADS="$openroad_threads"
                openroad -exit -no_init scripts/worst_paths.tcl)
+      ;;
+    abstract)
+      # The Liberty views that the run hands on, against the flat block at
+      # SS and FF, in four sessions of at most half an hour each.
+      tools=(openroad python3 timeout)
+      inputs=("$back/final.v" "$back/final_slow.spef" "$back/final_fast.spef" "$back/grodno_tc.lef"
+              "$back/views/grodno_tc_slow.lib" "$back/views/grodno_tc_fast.lib")
+      verdict='^ABSTRACT_CHECK (PASS|FAIL)'
+      limit=7500
+      command=(env ABSTRACT_DIR="$back" ABSTRACT_VIEWS="$back/views" ABSTRACT_CHECK_OUT="$out/abstract_check"
+               BACK_THREADS="$openroad_threads" scripts/abstract_check.sh)
       ;;
   esac
 

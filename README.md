@@ -143,7 +143,7 @@ finding R4).
 | `clock_transition` (tool) | Tried again with the command's version 1.6d on run 28c's database and on runs 29, 30 and 31 (on run 31 twice, the second time by `--only clocks,electrical`): `clocks` judged the 5,453 register clock pins at TT only (worst 24.5 ps on each), and `electrical` judged every pin against the 75 ps data limit. The own clock report checks 50 ps at every clock pin and corner in its place, and finds 41.0 ps at SS and 36.8 ps at FF on runs 29 to 31 |
 | Two-tag L2 frames with a late word 1 | Requirement not met, listed in the table of targets: with word 1 five or more cycles after the SOP word, the top correction bytes leave in word 0 before the rewrite word's correction add, and no design within the fixed latency of at most 12 cycles can wait for a word that the interface lets arrive any number of cycles later |
 | Flavour-swap test needs a routed build | The ECO stage's flavour swaps (`flow/scripts/vt_swap.tcl`) look a driver up by its timing object, so a slew miss driven by a flop, whose timing name lacks its database name's escapes, is mended too. `tests/cases/vt_swap_flop_slew.tcl` loads one scan flop's net on a routed ECO database and fails unless that flop is swapped; it needs a routed back end, so neither CI nor make runs it. It passed on run 29's database, and the procedure of release 1.4 stops on it with `invalid command name "NULL"` |
-| ECO repair round | Runs 19, 22, 24, 28, 28c, 29, 30 and 31 needed none, so no release build has passed through it. It has mended one forced miss: on trial 30b, a copy of run 30's build with the `out_data[13]` buffer cut to BUFx2 (`tests/cases/eco_round_miss.tcl`), one round stepped the buffer to BUFx8, routed every signal net again to no violation in 46 min with the clock wires held FIXED and unchanged, and left the port at 59.5 ps; on trial 30c every check of `scripts/signoff_all.sh` passed on the result (`SIGNOFF PASS grodno_tc: 28 passed` with the record compared, setup +4.6 ps, hold +10.0 ps, and every own check), but the abstract check failed at SS: the model gives the latest change of `out_data[13]`, whose driver the round had stepped up, 10.50 ps early against 9.41 ps. `make signoff` does not run the abstract check, so a run that takes the round needs `make abstract_check` before its views are handed on. Trial 30a, before the round timed its changed nets on placement estimates, left the same port at 78.2 ps after two rounds. Each round costs a whole signal route |
+| ECO repair round | Runs 19, 22, 24, 28, 28c, 29, 30 and 31 needed none, so no release build has passed through it. It has mended one forced miss: on trial 30b, a copy of run 30's build with the `out_data[13]` buffer cut to BUFx2 (`tests/cases/eco_round_miss.tcl`), one round stepped the buffer to BUFx8, routed every signal net again to no violation in 46 min with the clock wires held FIXED and unchanged, and left the port at 59.5 ps; on trial 30c every check of `scripts/signoff_all.sh` passed on the result (`SIGNOFF PASS grodno_tc: 28 passed` with the record compared, setup +4.6 ps, hold +10.0 ps, and every own check), but the abstract check failed at SS: the model gives the latest change of `out_data[13]`, whose driver the round had stepped up, 10.50 ps early against 9.41 ps. `scripts/signoff_all.sh` now runs the abstract check as its ninth check, so `make signoff` judges the views of a run that takes the round; the check passes on run 31's build and fails on trial 30b's. Trial 30a, before the round timed its changed nets on placement estimates, left the same port at 78.2 ps after two rounds. Each round costs a whole signal route |
 | Duplicated code | The revision 1.2 ECO's `eco1_route.tcl` repeats the wire walk of `clock_wire_shapes`, `eco1_place.tcl` the first lines of the wire walk of `wire_strays`, and `eco1_repair.tcl` the flavour-swap sequence of `eco.tcl`. They are left so, since those ECO scripts no longer run in the build. `scripts/clock_layers.tcl` keeps its own walk of the clock wires, so that the layer rule that it judges by is not the flow's code (it does read the flow's clock-net classes) |
 
 Known weaknesses: setup margins are small (+5.2 ps on run 29 on loop B,
@@ -198,7 +198,7 @@ The test command of CI is `.ci/run`, which calls `make ci`.
 | `make sim` | Sign-off function groups on the RTL |
 | `make place` | Synthesis through detailed placement |
 | `make views` | Whole flow to GDS and the hand-off views |
-| `make signoff` | Everything from a clean checkout to the views, then the sign-off command and every own check, each run to its end by `scripts/signoff_all.sh`, with logs, result lines, a summary and the worst-path table in `build/signoff`. With `SIGNOFF_RECORD=1` the command also writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | Everything from a clean checkout to the views, then the sign-off command and every own check, the abstract check included, each run to its end by `scripts/signoff_all.sh`, with logs, result lines, a summary and the worst-path table in `build/signoff`. With `SIGNOFF_RECORD=1` the command also writes the run's figures to `runs/signoff.csv` |
 | `make reset_x` | Four-state reset simulation of the RTL (Icarus) |
 | `make scan_flush` | Shift through every scan chain of the routed netlist |
 | `make gate_activity` | Clock-gate activity of the RTL under the testbench (own check) |
